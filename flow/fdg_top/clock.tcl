@@ -133,6 +133,10 @@ proc change_chain {buffer count location} {
       }
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$input getNet] getName] -load_pins [get_pins $buffer/A] \
         -buffer_name ${buffer}_delay_$chain -net_name ${buffer}_delay -location $location
+      # The new net takes the rule of the net that it splits, which is the
+      # trunk's wide rule for the register branch. The chain's nets are a few
+      # um long between buffers side by side and route on the default rule.
+      [$input getNet] setNonDefaultRule NULL
     } else {
       set net [$input getNet]
       set delay [[driver_iterm $net] getInst]

@@ -100,15 +100,21 @@ puts "clock: trunk of [llength [get_cells core_clk_*_buffer]] buffers, [llength 
 
 # wide rule on the trunk, whose nets route on M6 and M7
 # The deck allows no M6 or M7 width that is an even multiple of the minimum,
-# so the trunk is three times as wide.
+# so the trunk is three times as wide. The layers' spacing table asks 72 nm
+# beside any wire wider than the minimum, more than twice the minimum spacing
+# (64 nm), which left three spacing markers beside the trunk; the rule's
+# spacing is taken from the table at the rule's width and a long run.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M6 M7} {
   set rule [$tech findLayer $layer]
-  lappend widths $layer [expr {3.0 * [$rule getWidth] / $micron}]
-  lappend spacings $layer [expr {2.0 * [$rule getSpacing] / $micron}]
+  set width [expr {3 * [$rule getWidth]}]
+  set spacing [expr {max(2 * [$rule getSpacing], [$rule findV55Spacing $width [expr {1000 * $micron}]])}]
+  lappend widths $layer [expr {double($width) / $micron}]
+  lappend spacings $layer [expr {double($spacing) / $micron}]
 }
+puts "clock: trunk rule widths $widths, spacings $spacings"
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

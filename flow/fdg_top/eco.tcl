@@ -19,9 +19,11 @@ set delay_cells 0
 # SRAM clock taps
 # The clock tree stage chose each SRAM's tap on placement estimates, and the
 # pins came out of routing 14 to 65 ps after the registers' mean. Each SRAM
-# buffer moves to the register tree net that has a sink within 25 um of it
+# buffer moves to the register tree net that has a sink within 50 um of it
 # whose extracted arrival, plus the buffer's own stage as measured, lies
-# nearest that mean, so that the new input wire stays short.
+# nearest that mean. Within 25 um the two SRAMs at the north ends of the
+# columns found no sink nearer than 54 ps late; 50 um reaches the level above
+# the leaves there, and the new input wire adds some 8 ps at that length.
 read_constraints constraints/fdg_top.func.sdc
 unset_timing_derate
 set block [ord::get_db_block]
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $buffer_x) + abs($y - $buffer_y) > 25 * $micron} continue
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > 50 * $micron} continue
       set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
       set offset [expr {abs($arrival + $stage - $register_arrival)}]
       if {$offset < $best_offset} {
@@ -62,15 +64,22 @@ foreach inst [$block getInsts] {
   puts [format "eco: [$inst getName] on [$best getName], %.1f ps from the registers' mean expected" $best_offset]
 }
 
+# slew on the extracted wires
+# Seven nets at the west edge, between scan ports and their buffers across the
+# tile array, came out of an earlier ECO up to 25 ps over the cells' 320 ps
+# slew limit, since repair_design does not see them on its own estimate of
+# these wires. Each two-pin wire whose extracted slew is over 300 ps gets a
+# buffer halfway, here, while every slew still comes from the extraction;
+# repair_design below takes the nets of more pins.
+puts "eco: [split_slow_wires 300 BUFx4_ASAP7_75t_L] wires split"
+
 # routing as in the routing stage
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 remove_fillers
 global_route -start_incremental
 
-# slew on the extracted wires
-# Seven nets at the west edge, between scan ports and their buffers 35 um
-# away, came out of routing up to 34 ps over the cells' 320 ps slew limit.
+# slew, capacitance and fanout on the resizer's own estimate
 read_constraints constraints/fdg_top.func.sdc
 repair_design -slew_margin 10
 
@@ -121,6 +130,7 @@ foreach corner $flow_corners {
 }
 report_setup "func routed"
 report_hold "func routed"
+report_check_types -max_slew -max_capacitance -violators
 report_stage 7_eco
 unset_timing_derate
 report_hierarchy_skew 7_eco_clock [tile_insertion $::env(TILE_LIB_SS)]

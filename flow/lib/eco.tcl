@@ -102,3 +102,95 @@ proc destroy_touched_wires {masters pins_before} {
   }
   puts "eco: [llength $touched] nets rerouted"
 }
+
+# A point along a route from (x0 y0) to (x1 y1), in database units, as two
+# legs in either order, where a buffer halves the wire: of the points every
+# um along both routes that lie outside every macro (with a margin of 2 um)
+# and inside the core, the one nearest half the length. macros holds the
+# macros' boxes {xMin yMin xMax yMax}. Returns {x y} or "".
+proc wire_split_point {x0 y0 x1 y1 macros} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $micron}]
+  set core [$block getCoreArea]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set best ""
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner xc yc
+    for {set s 0} {$s <= $length} {incr s $micron} {
+      set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+      if {$s <= $first} {
+        set t [expr {$first == 0 ? 0.0 : double($s) / $first}]
+        set x [expr {round($x0 + ($xc - $x0) * $t)}]
+        set y [expr {round($y0 + ($yc - $y0) * $t)}]
+      } else {
+        set second [expr {$length - $first}]
+        set t [expr {double($s - $first) / $second}]
+        set x [expr {round($xc + ($x1 - $xc) * $t)}]
+        set y [expr {round($yc + ($y1 - $yc) * $t)}]
+      }
+      if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin
+          || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} continue
+      set free 1
+      foreach box $macros {
+        lassign $box left bottom right top
+        if {$x > $left - $margin && $x < $right + $margin && $y > $bottom - $margin && $y < $top + $margin} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set offset [expr {abs($s - $length / 2.0)}]
+      if {$best eq "" || $offset < $best_offset} {
+        set best [list $x $y]
+        set best_offset $offset
+      }
+    }
+  }
+  return $best
+}
+
+# Wires over the slew limit (ps) on the parasitics that are read, each with
+# one driver and one load, get a buffer about halfway along their route.
+# repair_design works on its own estimate of a wire, which for the scan nets
+# that cross the tile array to the west edge came out below what extraction
+# gives, so these are split on the extracted slew. Returns the count.
+proc split_slow_wires {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set count 0
+  foreach pin [get_pins -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set name [get_full_name $pin]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      puts [format "eco: %s at %.1f ps is on a net of more than two pins, left to repair_design" $name $slew]
+      continue
+    }
+    set driver [driver_iterm $net]
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set point [wire_split_point $x0 $y0 $x1 $y1 $macros]
+    if {$point eq ""} {
+      puts [format "eco: %s at %.1f ps has no free point along its route" $name $slew]
+      continue
+    }
+    incr count
+    lassign $point x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    puts [format "eco: %s at %.1f ps, wire from %s split at %.1f %.1f um" $name $slew \
+      [[$driver getInst] getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  }
+  return $count
+}
