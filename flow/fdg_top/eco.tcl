@@ -28,13 +28,90 @@ read_constraints constraints/fdg_top.func.sdc
 unset_timing_derate
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set register_arrival [mean_arrival [dict get [clock_sinks] register]]
 set tree_nets {}
 foreach net [$block getNets] {
   if {[string match *core_clk_registers* [$net getName]] && [$net getSigType] eq "CLOCK"} {
     lappend tree_nets $net
   }
 }
+
+# leaves of the register tree
+# The builder's tree over the west region, among the SRAMs, gave one buffer of
+# its fourth level sixteen leaves spread over some 50 um, and the flops below
+# its far leaves came out about 40 ps after the rest, which set most of the
+# registers' spread. Each leaf buffer whose flops' mean extracted arrival lies
+# more than 10 ps from the registers' mean, worst first, moves its input to
+# the upper tree net that has a buffer input within 50 um of it whose
+# arrival, plus the leaf's own stage as measured, lies nearest that mean, if
+# that comes within 8 ps of it. Each net takes at most two moved leaves, since
+# the estimate leaves out the load that a move adds to the new net. The stage
+# is measured with the old input slew, which the move improves, so the
+# estimate errs late.
+set register_pins [dict get [clock_sinks] register]
+set register_arrival [mean_arrival $register_pins]
+set upper_sinks {}
+set leaves {}
+foreach net $tree_nets {
+  set flops {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm $pin
+    } else {
+      lappend flops $pin
+    }
+  }
+  if {[llength $flops] && ![llength $buffers]} {
+    lappend leaves [[driver_iterm $net] getInst] $flops
+  } elseif {[llength $buffers] && ![llength $flops]} {
+    foreach {iterm pin} $buffers {
+      lassign [$iterm getAvgXY] found x y
+      lappend upper_sinks [list $net $x $y [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+set far_leaves {}
+foreach {leaf flops} $leaves {
+  set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+  set stage [expr {[mean_arrival $flops] - $input_arrival}]
+  set offset [expr {$input_arrival + $stage - $register_arrival}]
+  if {abs($offset) > 10} {
+    lappend far_leaves [list $leaf $stage $offset]
+  }
+}
+set moved 0
+set taken {}
+foreach far [lsort -decreasing -real -command {apply {{a b} {expr {abs([lindex $a 2]) < abs([lindex $b 2]) ? -1 : 1}}}} $far_leaves] {
+  lassign $far leaf stage offset
+  set input [$leaf findITerm A]
+  lassign [$input getAvgXY] found leaf_x leaf_y
+  set best [$input getNet]
+  set best_offset $offset
+  foreach sink $upper_sinks {
+    lassign $sink net x y arrival
+    if {$net eq [$input getNet] || abs($x - $leaf_x) + abs($y - $leaf_y) > 50 * $micron} continue
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
+    set candidate [expr {$arrival + $stage - $register_arrival}]
+    if {abs($candidate) < abs($best_offset)} {
+      set best $net
+      set best_offset $candidate
+    }
+  }
+  if {abs($best_offset) <= 8} {
+    set from [[$input getNet] getName]
+    $input disconnect
+    $input connect $best
+    dict incr taken [$best getName]
+    incr moved
+    puts [format "eco: leaf %s from %s to %s, %+.1f ps to %+.1f ps from the registers' mean expected" \
+      [$leaf getName] $from [$best getName] $offset $best_offset]
+  } else {
+    puts [format "eco: leaf %s stays at %+.1f ps from the registers' mean" [$leaf getName] $offset]
+  }
+}
+puts "eco: $moved leaves of [expr {[llength $leaves] / 2}] moved"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set buffer [[driver_iterm [[$inst findITerm clk] getNet]] getInst]
@@ -75,7 +152,8 @@ puts "eco: [split_slow_wires 300 BUFx4_ASAP7_75t_L] wires split"
 
 # routing as in the routing stage
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 remove_fillers
 global_route -start_incremental
 

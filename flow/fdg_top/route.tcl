@@ -10,7 +10,13 @@ read_constraints constraints/fdg_top.func.sdc
 # Signals route on M2 to M7. Clock nets that drive buffers (the trunk and the
 # upper levels of the trees) are kept on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The lower layers keep a quarter of their tracks for pin access. M6 and M7,
+# on which the trunk's wide rule takes five tracks a wire in the spine, keep a
+# tenth: with a quarter, two global-route cells in the spine beside the first
+# tile column overflowed by one and two tracks, while the layers as a whole
+# were 11% and 0.3% used.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # global route, stopped on overflow with the congestion kept for a picture
 set congestion $::env(REPORT_DIR)/5_route_congestion.rpt
