@@ -19,14 +19,22 @@ set delay_cells 0
 # SRAM clock taps
 # The clock tree stage chose each SRAM's tap on placement estimates, and the
 # pins came out of routing 14 to 65 ps after the registers' mean. Each SRAM
-# buffer moves to the register tree net that has a sink within 50 um of it
-# whose extracted arrival, plus the buffer's own stage as measured, lies
-# nearest that mean. Within 25 um the two SRAMs at the north ends of the
-# columns found no sink nearer than 54 ps late; 50 um reaches the level above
-# the leaves there, and the new input wire adds some 8 ps at that length.
+# buffer moves to the register tree net that has a sink within 100 um of it
+# whose extracted arrival, plus the new input wire and the buffer's own stage
+# as measured, lies nearest that mean. Within 25 um and within 50 um the two
+# SRAMs at the north ends of the columns found no sink nearer than 54 ps
+# late; the upper levels of the tree lie some 80 um south of them.
 read_constraints constraints/fdg_top.func.sdc
 unset_timing_derate
 set block [ord::get_db_block]
+
+# Delay (ps) of a new clock input wire of a given length (um) from a tree net:
+# the wire's own RC on M6, where the upper clock nets route (11.9 ohm and
+# 0.176 fF per um, half of r c L squared), and the driver's some 250 ohm into
+# the wire's capacitance.
+proc tap_wire_delay {length} {
+  expr {0.5 * 0.0119 * 0.176 * $length * $length + 0.25 * 0.176 * $length}
+}
 set micron [$block getDbUnitsPerMicron]
 set tree_nets {}
 foreach net [$block getNets] {
@@ -42,7 +50,8 @@ foreach net [$block getNets] {
 # registers' spread. Each leaf buffer whose flops' mean extracted arrival lies
 # more than 10 ps from the registers' mean, worst first, moves its input to
 # the upper tree net that has a buffer input within 50 um of it whose
-# arrival, plus the leaf's own stage as measured, lies nearest that mean, if
+# arrival, plus the new input wire and the leaf's own stage as measured, lies
+# nearest that mean, if
 # that comes within 8 ps of it. Each net takes at most two moved leaves, since
 # the estimate leaves out the load that a move adds to the new net. The stage
 # is measured with the old input slew, which the move improves, so the
@@ -91,9 +100,10 @@ foreach far [lsort -decreasing -real -command {apply {{a b} {expr {abs([lindex $
   set best_offset $offset
   foreach sink $upper_sinks {
     lassign $sink net x y arrival
-    if {$net eq [$input getNet] || abs($x - $leaf_x) + abs($y - $leaf_y) > 50 * $micron} continue
+    set distance [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $micron}]
+    if {$net eq [$input getNet] || $distance > 50} continue
     if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
-    set candidate [expr {$arrival + $stage - $register_arrival}]
+    set candidate [expr {$arrival + [tap_wire_delay $distance] + $stage - $register_arrival}]
     if {abs($candidate) < abs($best_offset)} {
       set best $net
       set best_offset $candidate
@@ -125,9 +135,10 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $buffer_x) + abs($y - $buffer_y) > 50 * $micron} continue
+      set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $micron}]
+      if {$distance > 100} continue
       set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-      set offset [expr {abs($arrival + $stage - $register_arrival)}]
+      set offset [expr {abs($arrival + [tap_wire_delay $distance] + $stage - $register_arrival)}]
       if {$offset < $best_offset} {
         set best $net
         set best_offset $offset
