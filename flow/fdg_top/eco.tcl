@@ -152,15 +152,6 @@ foreach inst [$block getInsts] {
   puts [format "eco: [$inst getName] on [$best getName], %.1f ps from the registers' mean expected" $best_offset]
 }
 
-# slew on the extracted wires
-# Seven nets at the west edge, between scan ports and their buffers across the
-# tile array, came out of an earlier ECO up to 25 ps over the cells' 320 ps
-# slew limit, since repair_design does not see them on its own estimate of
-# these wires. Each two-pin wire whose extracted slew is over 300 ps gets a
-# buffer halfway, here, while every slew still comes from the extraction;
-# repair_design below takes the nets of more pins.
-puts "eco: [split_slow_wires 300 BUFx4_ASAP7_75t_L] wires split"
-
 # routing as in the routing stage
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M5 0.25
@@ -189,6 +180,17 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 pad_hold_endpoints
 report_setup "func repaired"
 report_hold "func repaired"
+
+# slew on the extracted wires
+# Seven nets at the west edge, between scan ports and their buffers across the
+# tile array, came out of an earlier ECO up to 25 ps over the cells' 320 ps
+# slew limit, since repair_design does not see them on its own estimate of
+# these wires. Each two-pin wire that the repairs above left untouched, and
+# so still has its extracted parasitics, gets a buffer halfway if its slew is
+# over 300 ps. The nets that the repairs changed have only the resizer's
+# estimate now and are left out.
+read_constraints constraints/fdg_top.func.sdc
+puts "eco: [split_slow_wires 300 BUFx4_ASAP7_75t_L [touched_nets $masters $pins_before]] wires split"
 
 legalize_changed $masters
 destroy_touched_wires $masters $pins_before

@@ -75,8 +75,8 @@ proc legalize_changed {masters} {
   check_legal_placement
 }
 
-# wires of every net whose pins changed, or that reaches a new or resized cell
-proc destroy_touched_wires {masters pins_before} {
+# names of the nets whose pins changed, or that reach a new or resized cell
+proc touched_nets {masters pins_before} {
   set touched {}
   dict for {name names} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
@@ -93,7 +93,12 @@ proc destroy_touched_wires {masters pins_before} {
       }
     }
   }
-  set touched [lsort -unique $touched]
+  return [lsort -unique $touched]
+}
+
+# wires of every touched net
+proc destroy_touched_wires {masters pins_before} {
+  set touched [touched_nets $masters $pins_before]
   foreach name $touched {
     set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -151,12 +156,17 @@ proc wire_split_point {x0 y0 x1 y1 macros} {
 }
 
 # Wires over the slew limit (ps) on the parasitics that are read, each with
-# one driver and one load, get a buffer about halfway along their route.
-# repair_design works on its own estimate of a wire, which for the scan nets
-# that cross the tile array to the west edge came out below what extraction
-# gives, so these are split on the extracted slew. Returns the count.
-proc split_slow_wires {limit buffer_cell} {
+# one driver and one load and not among the skipped net names, get a buffer
+# about halfway along their route. repair_design works on its own estimate of
+# a wire, which for the scan nets that cross the tile array to the west edge
+# came out below what extraction gives, so these are split on the extracted
+# slew. Returns the count.
+proc split_slow_wires {limit buffer_cell skip} {
   set block [ord::get_db_block]
+  set skipped {}
+  foreach name $skip {
+    dict set skipped $name 1
+  }
   set micron [$block getDbUnitsPerMicron]
   set macros {}
   foreach inst [$block getInsts] {
@@ -171,6 +181,7 @@ proc split_slow_wires {limit buffer_cell} {
     if {$slew eq "" || $slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
+    if {[dict exists $skipped [$net getName]]} continue
     set name [get_full_name $pin]
     if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
       puts [format "eco: %s at %.1f ps is on a net of more than two pins, left to repair_design" $name $slew]
