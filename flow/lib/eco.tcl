@@ -47,15 +47,19 @@ proc pad_hold_endpoints {} {
 }
 
 # legalize with every unchanged cell locked, so that only new and resized
-# cells move
+# cells move. The new cells keep a site clear on each side: with 442 cells
+# added against the cells beside them, the detailed router found no access
+# point on a flop's scan input (DRT-1231) and stopped.
 proc legalize_changed {masters} {
   set locked {}
   set added 0
   set resized 0
+  set new {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
       incr added
+      lappend new $name
       continue
     }
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -68,6 +72,9 @@ proc legalize_changed {masters} {
     }
   }
   puts "eco: $added cells added, $resized resized"
+  if {[llength $new]} {
+    set_placement_padding -instances [get_cells $new] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
