@@ -15,6 +15,11 @@ write_sdc build/fdg_top/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/fdg_top/6_final.spef
+# The extraction is not the timer's until it is read back; without this the
+# stage's report timed every wire as ideal.
+foreach corner $flow_corners {
+  read_spef -corner $corner build/fdg_top/6_final.spef
+}
 report_stage 6_final
 unset_timing_derate
 report_hierarchy_skew 6_final_clock [tile_insertion $::env(TILE_LIB_SS)]
