@@ -122,6 +122,51 @@ foreach far [lsort -decreasing -real -command {apply {{a b} {expr {abs([lindex $
   }
 }
 puts "eco: $moved leaves of [expr {[llength $leaves] / 2}] moved"
+
+# far flops of the core_clk trees
+# The builder can give a leaf a flop far from the rest of its cluster; one
+# relay flop in the spine, 37 um from its leaf, took a global route of some
+# 250 um around the crowded spine and a clock slew of 769 ps. Each register
+# clock pin over 150 ps of slew moves to the leaf net of a core_clk tree whose
+# buffer lies nearest it within 20 um, among those whose flops' mean arrival,
+# plus the new wire, lies within 10 ps of the registers' mean.
+set leaf_nets {}
+foreach pin $register_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict lappend leaf_nets $net $pin
+}
+set far 0
+foreach pin $register_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 150} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  dict for {net pins} $leaf_nets {
+    if {$net eq [$iterm getNet]} continue
+    lassign [[driver_iterm $net] getAvgXY] found x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+    if {$distance > 20} continue
+    set offset [expr {[mean_arrival $pins] + [tap_wire_delay $distance] - $register_arrival}]
+    if {abs($offset) > 10} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: %s at %.1f ps of clock slew finds no leaf within 20 um" [get_full_name $pin] $slew]
+    continue
+  }
+  set from [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  incr far
+  puts [format "eco: %s at %.1f ps of clock slew from %s to %s, %.1f um away, %+.1f ps from the registers' mean expected" \
+    [get_full_name $pin] $slew $from [$best getName] $best_distance $best_offset]
+}
+puts "eco: $far far flops moved"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set buffer [[driver_iterm [[$inst findITerm clk] getNet]] getInst]
@@ -195,6 +240,12 @@ puts "eco: [split_slow_wires 300 BUFx4_ASAP7_75t_L [touched_nets $masters $pins_
 legalize_changed $masters
 destroy_touched_wires $masters $pins_before
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
+# Every signal net is routed again in detail along the global routes. With the
+# old wires of the untouched nets kept, the router stopped twice in its second
+# pass on a spine flop's scan input (DRT-1231): this session's pin access no
+# longer offered the point at which the pin's old wire met it, and the error
+# ends the process.
+destroy_all_wires
 detailed_route -output_drc $::env(REPORT_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco route: $violations violations after detailed routing"

@@ -47,9 +47,8 @@ proc pad_hold_endpoints {} {
 }
 
 # legalize with every unchanged cell locked, so that only new and resized
-# cells move. The new cells keep a site clear on each side: with 442 cells
-# added against the cells beside them, the detailed router found no access
-# point on a flop's scan input (DRT-1231) and stopped.
+# cells move. The new cells keep a site clear on each side, which leaves the
+# router room to reach the pins of the cells beside them.
 proc legalize_changed {masters} {
   set locked {}
   set added 0
@@ -211,4 +210,18 @@ proc split_slow_wires {limit buffer_cell skip} {
       [[$driver getInst] getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   }
   return $count
+}
+
+
+# wires of every signal net, so that detailed routing takes them all anew
+# along the global routes
+proc destroy_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets removed for detailed routing"
 }
