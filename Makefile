@@ -128,6 +128,13 @@ $(TILE)/7_eco.png: $(TILE)/7_eco.gds flow/lib/gds_picture.py
 tile-clean:
 	rm -rf $(TILE) build/content/tile_*
 
+# make signoff builds the top with the routed tile's views in every make call
+# below it. Its own parse writes the content fingerprints as well, so it takes
+# the same views; with the placed views' fingerprint written first, each
+# make signoff floorplanned the top again.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+TOP_TILE_VIEWS := routed
+endif
 -include flow/fdg_top/top.mk
 
 # landing checks, the README's test command
