@@ -20,8 +20,10 @@ Views
    * - LEF
      - abstract of ``fdg_top``: outline, pins, routing obstructions on M1 to M7, supply pins on M8
        and M9
-   * - Tile LEF
-     - abstract of ``fdg_tile``, for the pin alignment and flat timing of the tile array
+   * - Tile LEF and Liberty
+     - abstract of ``fdg_tile``, for the pin alignment and flat timing of the tile array, and its
+       timing models at SS, TT and FF; each input pin of the models carries a 320 ps
+       ``max_transition``, the limit of the cells behind it
    * - Liberty
      - timing model of ``fdg_top`` in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - Netlist

@@ -130,8 +130,29 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
      - 0
      - 0 router, 3 M6 spacing in sign-off's check, deck clean in 304 windows
      - 133,571 (macros and fill included)
-The records are 01_first_synthesis.rst to 09_top_rebuild.rst. The pictures
+   * - Top ECO with the previous tile views (trial, runs/10)
+     - ``fdg_top``
+     - 9
+     - ECO on the routed database, ``signoff run --only routing``
+     - +5.8
+     - 0
+     - +0.4
+     - 0
+     - 0 router, no marker in sign-off's routing check
+     - not recorded
+   * - ``make signoff`` in a fresh clone (runs/11)
+     - ``fdg_tile`` and ``fdg_top``
+     - 9
+     - both levels, full sign-off: tile SIGNOFF PASS, top SIGNOFF FAIL (slack, record)
+     - tile +26.5, top +3.2
+     - 0
+     - tile +2.1, top -18.9
+     - 0
+     - 0 router, deck clean in 304 windows
+     - 133,571 (macros and fill included)
+The records are 01_first_synthesis.rst to 11_clean_signoff.rst. The pictures
 fdg_tile_place.png, fdg_top_place.png and fdg_top_route.png are the flow's pictures (``make
 tile-picture``, ``make top-picture``, and ``build/fdg_top/7_eco.png`` from ``make top-eco``), reduced
 with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png is drawn at its size
-by ``make tile-route-picture``.
+by ``make tile-route-picture``. fdg_top_congestion.png is ``make top-congestion-picture`` (runs/10),
+reduced in the same way.

@@ -9,6 +9,8 @@ global_route -allow_congestion
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
+# The GUI warns (GUI-0066) that the map has no data when it is switched on;
+# it is filled from the global routes before the image is drawn.
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 set block [ord::get_db_block]

@@ -107,6 +107,13 @@ $(TOP)/%.gds: $(TOP)/%.def $(TOP)/klayout.lyt $(TILE_GDS)
 $(TOP)/7_eco.png: $(TOP)/7_eco.odb flow/fdg_top/layout_picture.tcl
 	DATABASE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -log $(TOP)/logs/7_eco_picture.log flow/fdg_top/layout_picture.tcl > /dev/null
 
+# global routing congestion of the clock tree stage's database, as the routing
+# stage sets global routing up
+.PHONY: top-congestion-picture
+top-congestion-picture: $(TOP)/5_congestion.png
+$(TOP)/5_congestion.png: $(TOP)/4_cts.odb flow/fdg_top/congestion_picture.tcl
+	DATABASE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(THREADS) -log $(TOP)/logs/5_congestion_picture.log flow/fdg_top/congestion_picture.tcl > /dev/null
+
 # each mode's constraints in a session of its own on the placed top
 $(TOP)/reports/%.constraints: $(TOP)/3_place.odb constraints/fdg_top.%.sdc flow/fdg_top/constraints.tcl
 	$(PLACED_ENV) MODE=$* REPORT_DIR=$(TOP)/reports $(OPENROAD) -log $(TOP)/logs/constraints_$*.log flow/fdg_top/constraints.tcl > /dev/null || { tail -30 $(TOP)/logs/constraints_$*.log; exit 1; }
