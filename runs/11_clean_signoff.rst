@@ -52,7 +52,10 @@ Sign-off of the top::
     figures: setup_slack_ns=0.003198 hold_slack_ns=-0.01891 power_mw=453.52 wire_length_um=3.9408e+05
 
 The causes of the hold and slew misses are in runs/10. ``signoff run signoff/fdg_top.toml
---record`` was then run on the same database, to write its figures to runs/signoff.csv.
+--record -j 4`` was then run in the clone on the same database and wrote its figures to
+runs/signoff.csv; they are the same as above, and that run's verdict was SIGNOFF FAIL with 27
+checks passed, slack failed and electrical open (its pending list did not yet hold the hold
+row).
 
 Flat timing (both final netlists, each tile's SPEF under its instance; summaries in runs/flat/):
 

@@ -70,8 +70,8 @@ Open:
   (+9.6 ps at FF) and left one slew miss; it is not yet a stage of the flow (runs/10).
 - Four slew misses at the top, up to 426.8 ps against 320 ps, on nets that the ECO's split does not
   take (`signoff/pending`).
-- Sign-off's record check compared the figures with the record of runs/09; the record of this
-  database was written afterwards (runs/11).
+- Sign-off's record check of runs/11 compared the figures with the record of runs/09; the
+  figures of this database were then recorded in `runs/signoff.csv` (runs/11).
 - The top's part of the skew, 59.9 to 65.1 ps, is over its 35 ps share, although the total is
   within 100 ps (runs/11).
 - One tile mutant survives (`output_busy` stuck at 1 holds the output gate open, which no port
