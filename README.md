@@ -20,7 +20,7 @@ endpoints, the figures' record was out of date, and four slew misses stand open 
 The figures come from `make signoff THREADS=8` run in a fresh clone (runs/11): the tile built
 there from an empty build folder, the top with the flow files of commit ae20b8c, which later
 commits leave unchanged up to the one that holds this README (they change the pending list, the
-Makefile's parse of `make signoff`, records and documents). Top-level figures that cross an SRAM
+Makefile's parse of `make signoff`, add the congestion picture's target, records and documents). Top-level figures that cross an SRAM
 rest on its typical-only model and are estimates.
 
 | Target | Specification | Measured | Source |
