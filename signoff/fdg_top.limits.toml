@@ -74,3 +74,12 @@ max = 9
 [[goal]]
 figure = "bench_strobe_latency_spread_cycles"
 max = 0
+
+# Outline at the specification's utilizations: two rows of eight tiles at
+# 58%, channels of at most 10 um, a 10 um spine, 5 um edge strips and a west
+# region holding the top's cells and the eight SRAMs at 54%, about
+# 687.6 x 214.4 um (147,464 um2). The bound leaves 2.4% for row and site
+# rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 151000
