@@ -58,6 +58,85 @@ proc is_tap {master} {
   expr {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]}
 }
 
+# chain and return pins: each east pin of a tile meets the west pin of its
+# east neighbour at the same height, on one net
+proc check_pin_alignment {} {
+  set master [[ord::get_db] findMaster fdg_tile]
+  if {$master eq "NULL"} {
+    judge 0 "neighbour pins level and on one net in both rows (no fdg_tile master)"
+    return
+  }
+  set east_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[regexp {^(chain_out_|credit_in_)} [$mterm getName]]} {
+      incr east_pins
+    }
+  }
+  set aligned 0
+  set misaligned {}
+  for {set k 0} {$k < 16} {incr k} {
+    if {$k % 8 == 7} continue
+    set west_tile [$::block findInst u_tile_$k]
+    set east_tile [$::block findInst u_tile_[expr {$k + 1}]]
+    if {$west_tile eq "NULL" || $east_tile eq "NULL"} {
+      lappend misaligned "u_tile_$k or u_tile_[expr {$k + 1}] missing"
+      continue
+    }
+    set pairs 0
+    set worst 0
+    foreach iterm [$west_tile getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![regsub {^chain_out_} $name chain_in_ partner] && ![regsub {^credit_in_} $name credit_out_ partner]} continue
+      incr pairs
+      set other [$east_tile findITerm $partner]
+      if {$other eq "NULL"} {
+        lappend misaligned "u_tile_$k/$name has no partner"
+        continue
+      }
+      set here [$iterm getBBox]
+      set there [$other getBBox]
+      set offset [expr {([$here yMin] + [$here yMax]) - ([$there yMin] + [$there yMax])}]
+      set worst [expr {max($worst, abs($offset))}]
+      if {$offset != 0 || [$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
+        lappend misaligned "u_tile_$k/$name [format %.3f [um [expr {$offset / 2.0}]]] um"
+      } else {
+        incr aligned
+      }
+    }
+    if {$pairs != $east_pins} {
+      lappend misaligned "u_tile_$k has $pairs of $east_pins east pins"
+    }
+    puts [format "      u_tile_%d to u_tile_%d: %d pin pairs, largest offset %.3f um" $k [expr {$k + 1}] $pairs [um [expr {$worst / 2.0}]]]
+  }
+  judge [expr {$aligned == 14 * $east_pins && $aligned > 0 && [llength $misaligned] == 0}] \
+    "neighbour pins level and on one net in both rows ($aligned of [expr {14 * $east_pins}] pairs, [llength $misaligned] off, first [lrange $misaligned 0 2])"
+}
+
+proc finish {} {
+  puts [format "%s: %d passed, %d failed" $::level $::passes [llength $::misses]]
+  if {[llength $::misses]} {
+    puts "FLOORPLAN FAIL $::level"
+    exit 1
+  }
+  puts "FLOORPLAN PASS $::level"
+  exit 0
+}
+
+# SECTION=pin_alignment runs the neighbour pin check of the top alone
+set section [expr {[info exists ::env(SECTION)] ? $::env(SECTION) : "all"}]
+if {$section eq "pin_alignment"} {
+  if {$level ne "fdg_top"} {
+    puts "FLOORPLAN FAIL $level: the pin alignment is a check of fdg_top"
+    exit 1
+  }
+  puts "pin alignment of the tile rows in $database"
+  check_pin_alignment
+  finish
+} elseif {$section ne "all"} {
+  puts "FLOORPLAN FAIL $level: unknown section $section"
+  exit 1
+}
+
 # routing layers: the level's setting in the flow, and every pin under it
 proc read_text {path} {
   set handle [open $path]
@@ -210,29 +289,7 @@ if {$level eq "fdg_tile"} {
   }
   judge [expr {[llength $order] == 0}] "columns west to east, channels at most 10 um ([lsort -unique $channels] um; $order)"
 
-  # chain and return pins: each east pin of a tile meets the west pin of its
-  # east neighbour at the same height, on one net
-  set aligned 0
-  set misaligned {}
-  for {set k 0} {$k < 16} {incr k} {
-    if {$k % 8 == 7} continue
-    set west_tile [$block findInst u_tile_$k]
-    set east_tile [$block findInst u_tile_[expr {$k + 1}]]
-    foreach iterm [$west_tile getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {![regsub {^chain_out_} $name chain_in_ partner] && ![regsub {^credit_in_} $name credit_out_ partner]} continue
-      set other [$east_tile findITerm $partner]
-      set here [$iterm getBBox]
-      set there [$other getBBox]
-      set offset [expr {([$here yMin] + [$here yMax]) - ([$there yMin] + [$there yMax])}]
-      if {$offset != 0 || [$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
-        lappend misaligned "u_tile_$k/$name [format %.3f [um [expr {$offset / 2.0}]]] um"
-      } else {
-        incr aligned
-      }
-    }
-  }
-  judge [expr {$aligned > 0 && [llength $misaligned] == 0}] "neighbour pins level and on one net in both rows ($aligned pairs, [llength $misaligned] off, first [lrange $misaligned 0 2])"
+  check_pin_alignment
 
   # SRAMs: two columns of four west of the tiles, pins facing the channel between them
   set sram_faults {}
@@ -421,9 +478,4 @@ set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 judge [expr {[llength $chain_faults] == 0}] "chains of at most 600 flops (longest $longest; $chain_faults)"
 judge [expr {$chained == $scan_flops}] "every scan flop of this level on a chain ($chained of $scan_flops)"
 
-puts [format "%s: %d passed, %d failed" $level $passes [llength $misses]]
-if {[llength $misses]} {
-  puts "FLOORPLAN FAIL $level"
-  exit 1
-}
-puts "FLOORPLAN PASS $level"
+finish

@@ -18,7 +18,20 @@ print(f"check-latency: workload log {log_path}, limits {limits_path}")
 
 goals = {goal["figure"]: goal for goal in tomllib.load(open(limits_path, "rb")).get("goal", [])}
 text = open(log_path).read()
-figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)\s*$", text, re.M)}
+figures = {}
+faults = 0
+for line in text.splitlines():
+    if not line.startswith("FIGURE"):
+        continue
+    match = re.fullmatch(r"FIGURE (\w+) (-?\d+)\s*", line)
+    if not match:
+        print(f"check-latency: line not understood: {line}")
+        faults += 1
+    elif match[1] in figures:
+        print(f"check-latency: FIGURE {match[1]} given twice")
+        faults += 1
+    else:
+        figures[match[1]] = int(match[2])
 
 if "BENCH PASS" not in text.splitlines():
     print("check-latency: the workload run did not end with BENCH PASS")
@@ -31,7 +44,7 @@ checks = [
     ("line_words_per_strobe", "min", lambda value, limit: value == limit),
 ]
 
-failures = 0
+failures = faults
 for name, bound, test in checks:
     goal = goals.get(f"bench_{name}")
     if goal is None or bound not in goal:

@@ -1,8 +1,11 @@
 # project checks beyond the signoff command
 
-.PHONY: checks check-reset-x check-scan check-latency check-slvt check-idle-power check-ir-levels
+.PHONY: checks check-reset-x check-scan check-latency check-slvt check-idle-power check-ir-levels check-pin-alignment
 
-checks: check-reset-x check-scan check-latency check-slvt check-idle-power check-ir-levels
+checks: check-reset-x check-scan check-latency check-slvt check-idle-power check-ir-levels check-pin-alignment
+
+# report files of the checks below, kept under runs/checks with each sign-off
+CHECKS_DIR ?= build/checks
 
 check-reset-x:
 	scripts/check_reset_x.sh
@@ -17,7 +20,11 @@ check-scan: $(LIBERTY_DIR)/copied
 
 # LOG defaults to the newest workload run of any signoff output folder
 check-latency:
-	LOG=$(LOG) $(PYTHON_EXE) scripts/check_latency.py
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/latency.txt
+	LOG=$(LOG) $(PYTHON_EXE) scripts/check_latency.py > $(CHECKS_DIR)/latency.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/latency.txt; \
+	  test $$status -eq 0 && grep -q "^check-latency: PASS$$" $(CHECKS_DIR)/latency.txt
 
 # the Vt mix limit of the requirements, per level on its repaired final or else placed database
 SLVT_LIMIT_PCT ?= 28
@@ -38,9 +45,25 @@ check-slvt:
 # standard-cell power at idle against sustained load, from gate-level runs of
 # the final netlists
 check-idle-power: $(LIBERTY_DIR)/copied
-	THREADS=$(THREADS) scripts/idle_power.sh
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/idle_power.txt
+	THREADS=$(THREADS) WORK_DIR=$(CHECKS_DIR)/idle_power scripts/idle_power.sh > $(CHECKS_DIR)/idle_power.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/idle_power.txt; \
+	  test $$status -eq 0 && grep -q "^idle-power: PASS$$" $(CHECKS_DIR)/idle_power.txt
 
 # static drop of each level against its share, at the power of the sustained
 # run that check-idle-power leaves
 check-ir-levels:
 	$(OPENROAD) scripts/ir_levels.tcl
+
+# chain and return pins of neighbouring tiles on the routed top, the one
+# section of the floorplan check that the sign-off reports keep
+PIN_DATABASE ?= build/fdg_top/7_eco.odb
+
+check-pin-alignment:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/pin_alignment.txt
+	LEVEL=fdg_top DATABASE=$(PIN_DATABASE) SECTION=pin_alignment openroad -no_init -no_splash -exit -threads 1 \
+	  scripts/check_floorplan.tcl > $(CHECKS_DIR)/pin_alignment.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/pin_alignment.txt; \
+	  test $$status -eq 0 && grep -q "^FLOORPLAN PASS fdg_top$$" $(CHECKS_DIR)/pin_alignment.txt

@@ -56,10 +56,11 @@ step reset_x make check-reset-x
 step scan make THREADS=$threads check-scan
 step latency make check-latency LOG=build/signoff/fdg_top/bench/run.test=workload.log
 step slvt make check-slvt
-step flat_timing make -j 3 THREADS=4 flat-timing
+step flat_timing make -k -j 3 THREADS=4 flat-timing
 step skew make check-skew
 step idle_power make THREADS=$threads check-idle-power
 step ir_levels make THREADS=$threads check-ir-levels
+step pin_alignment make check-pin-alignment
 for level in fdg_tile fdg_top; do
   step floorplan_$level env LEVEL=$level DATABASE=build/$level/3_place.odb \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -178,6 +178,9 @@ lappend summary "derates: 5% early and late on cells and nets, 10% on the SRAM c
 # worst slack and violations
 foreach side {max min} check {setup hold} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  if {abs($worst) >= 1e20} {
+    error "flat timing: no constrained $check path"
+  }
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set failing [sta::endpoint_violation_count $side]
   lappend summary [format "%s: worst slack %.1f ps, total negative slack %.1f ps, %d endpoints below 0" \
