@@ -120,10 +120,10 @@ $(TILE)/routed/fdg_tile_%.lib: $(TILE)/7_eco.odb $(call content,tile_views,$(FLO
 
 $(TILE)/routed/fdg_tile.lef: $(TILE)/routed/fdg_tile_ss.lib ;
 
-# picture of the routed tile, routing layers only
+# picture of the routed tile, cells coloured by unit
 tile-route-picture: $(TILE)/7_eco.png
-$(TILE)/7_eco.png: $(TILE)/7_eco.gds flow/lib/gds_picture.py
-	$(PYTHON_EXE) flow/lib/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 600 M3,M4,M5,M6
+$(TILE)/7_eco.png: $(TILE)/7_eco.def flow/lib/picture.py
+	$(PYTHON_EXE) flow/lib/picture.py $< $@ units
 
 tile-clean:
 	rm -rf $(TILE) build/content/tile_*
@@ -148,3 +148,4 @@ signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk

@@ -124,33 +124,3 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/fdg_top/picture.tcl
 
 top-clean:
 	rm -rf $(TOP) build/content/top_*
-
-# hand-off views of the block: GDS, abstract, Liberty at each corner (one
-# session a corner), netlists, extracted parasitics and constraints
-HANDOFF := build/handoff
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,fdg_top.gds fdg_top.lef fdg_top_ss.lib fdg_top_tt.lib fdg_top_ff.lib \
-  fdg_top.v fdg_top.spef fdg_tile.v fdg_tile.spef fdg_tile.lef fdg_tile_ss.lib fdg_tile_tt.lib fdg_tile_ff.lib fdg_tile.gds \
-  fdg_top.func.sdc fdg_top.shift.sdc)
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-
-$(HANDOFF)/fdg_top_%.lib: $(TOP)/7_eco.odb flow/fdg_top/views.tcl
-	$(ROUTED_ENV) CORNER=$* $(OPENROAD) -log $(TOP)/logs/8_views_$*.log flow/fdg_top/views.tcl > /dev/null || { tail -30 $(TOP)/logs/8_views_$*.log; exit 1; }
-
-$(HANDOFF)/fdg_top.lef: $(HANDOFF)/fdg_top_ss.lib ;
-
-$(HANDOFF)/fdg_top.%: $(TOP)/7_eco.%
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/fdg_tile.%: build/fdg_tile/7_eco.%
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/fdg_tile%: build/fdg_tile/routed/fdg_tile%
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF)
-	cp $< $@
