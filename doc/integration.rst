@@ -1,78 +1,260 @@
 Integration notes
 =================
 
-``fdg_top`` is the receive focal-delay generator of the beamformer, delivered as one hard macro on
-ASAP7 of about 700 by 220 um (estimate). The beamformer slices abut it on the north and south
-edges, and the host and the clocks connect on the west edge. Its ports and their timing are given
-in the interface document (Focal-delay generator interface), and its design in the specification.
+``fdg_top`` is the receive focal-delay generator of the beamformer. It is delivered as one hard
+macro on ASAP7 of 689.04 by 214.65 um (runs/11). The beamformer slices abut it on the north and
+south edges, and the host and the clocks connect on the west edge. Its ports and their timing are
+given in the interface document (Focal-delay generator interface), and its design in the
+specification. Every figure below was read from the hand-off views of the build of runs/11, which
+is not signed off (its open misses are listed in runs/11).
 
 Views
 -----
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
    * - View
      - Contents
-   * - GDS
-     - layout of ``fdg_top`` with the sixteen tiles and the eight SRAMs
-   * - LEF
-     - abstract of ``fdg_top``: outline, pins, routing obstructions on M1 to M7, supply pins on M8
-       and M9
-   * - Tile LEF and Liberty
-     - abstract of ``fdg_tile``, for the pin alignment and flat timing of the tile array, and its
-       timing models at SS, TT and FF; each input pin of the models carries a 320 ps
-       ``max_transition``, the limit of the cells behind it
-   * - Liberty
-     - timing model of ``fdg_top`` in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - Netlist
-     - gate-level Verilog of ``fdg_top`` and ``fdg_tile`` with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed top and tile
-   * - SDC
-     - constraints of ``fdg_top``, one file per mode (``func`` and ``shift``)
+   * - ``fdg_top.gds``
+     - layout of ``fdg_top`` with the sixteen tiles and the kit's standard cells; the eight SRAMs
+       are placements of an empty cell (see GDS and SRAMs)
+   * - ``fdg_top.lef``
+     - abstract: outline, 2,839 signal pins, obstructions on M1 to M7 over the whole outline,
+       ``VDD`` and ``VSS`` pins on M8 and M9
+   * - ``fdg_top_ss.lib``, ``fdg_top_tt.lib``, ``fdg_top_ff.lib``
+     - timing model in ``func`` at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with supply pins
+       and a 320 ps ``max_transition`` on every input
+   * - ``fdg_top.v``
+     - gate-level netlist with the scan chains stitched and the tiles as instances of ``fdg_tile``
+   * - ``fdg_top.spef``
+     - parasitics of the routed top, tile internals excluded
+   * - ``fdg_top.func.sdc``, ``fdg_top.shift.sdc``
+     - constraints of each mode, standing alone (see Constraints)
+   * - ``fdg_tile.lef``, ``fdg_tile_{ss,tt,ff}.lib``, ``fdg_tile.v``, ``fdg_tile.spef``,
+       ``fdg_tile.gds``
+     - tile abstract, timing models, netlist, parasitics and layout, for the pin alignment and the
+       flat timing of the tile array
 
-``make handoff`` writes them to ``build/handoff`` from the repaired final databases of both
-levels, with the Liberty models at SS, TT and FF, each written in a session with that corner alone
-and without the constraints' driving cells.
+``make handoff`` writes the views to ``build/handoff`` from the repaired final databases of both
+levels. Each Liberty model is written in a session with its corner alone and without the
+constraints' driving cells, and the abstract is written once, in the SS session.
+
+``make check-handoff`` reads the LEF, the Liberty models at SS and FF and the GDS in a fresh
+OpenROAD session, as the chip would, and fails on any message from the readers. It checks every
+interface port against its pin (direction, edge, layer, channel order), the supply pins and
+obstructions, the outline against the GDS and against the specification's area goal, and reports
+the clock insertion and the port timing of the models against the budgets.
+``make check-handoff-sdc`` loads the netlist, the SPEF, the tile models and each mode's SDC in a
+fresh OpenSTA session at SS, TT and FF and compares the worst setup and hold slack of every port
+with those of the project's own constraints on the routed database.
+
+Outline and floorplan
+---------------------
+
+.. list-table:: Outline and floorplan (runs/11)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - outline
+     - 689.04 by 214.65 um, 147,902 um2 (goal 151,000 um2)
+   * - tile
+     - 68.31 by 97.224 um
+   * - tile column pitch
+     - 78.192 um, a channel of 9.882 um between tiles
+   * - first tile column
+     - x = 68.4 um, west of it the SRAMs and the top's logic
+   * - row A (tiles 0 to 7, R0)
+     - y = 112.32 um
+   * - row B (tiles 8 to 15, MX)
+     - y = 5.136 um
+   * - spine between the rows
+     - 9.96 um
+   * - edge strips
+     - 5.106 um north, 5.136 um south, 4.986 um east
+
+The LEF outline equals the top cell's extent and its die area shape (235/0) in the GDS.
 
 Abutment and pins
 -----------------
 
-Channels 0 to 63 leave on the north edge and channels 64 to 127 on the south edge. Along each edge
-the channels run in order from west to east, eight above or below each tile column, with a column
-pitch of 80 um (a 70 um tile and a 10 um channel). ``ch_delay`` and ``ch_valid`` come straight from
-registers in the tiles, through port buffers in the 5 um edge strips. The exact pin positions are
-those of the LEF.
+Channels 0 to 63 leave on the north edge and channels 64 to 127 on the south edge, on M5. Along
+each edge the channels run in order from west to east, eight above or below each tile column. The
+18 pins of channel ``c`` (17 bits of ``ch_delay`` and ``ch_valid[c]``) lie within 6.552 um from
+x = 75.072 + 78.192 j + 6.912 i um, where j is the tile column, (c mod 64) div 8, and i is c mod 8,
+so channel 0 and channel 64 start at 75.072 um and channels 63 and 127 end at 677.352 um. Each
+channel pin is 0.024 by 0.2 um and sits straight above or below the tile pin that drives it.
+``ch_delay`` and ``ch_valid`` come straight from registers in the tiles, through port buffers in
+the edge strips.
 
-Every other port is on the west edge: the clocks, the resets, the packet port, ``strobe``, the
-status outputs and the scan ports. ``core_clk`` enters at the height of the spine between the two
-tile rows. The packet port is timed for a distant NoC endpoint (680 ps input and output delay).
+Every other port is on the west edge, on M4, with pins of 0.084 by 0.024 um (``core_clk`` 0.4 um
+long).
 
-The macro uses every layer up to M9, M8 and M9 for power only, so chip signals are not routed
-over it.
+.. list-table:: West edge pins (runs/11)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Height (um)
+   * - ``scan_in``, ``scan_out``
+     - 0.72 to 213.84, in a band at each edge and one around the spine, by the tile edge that the
+       chain reaches
+   * - ``strobe``, ``status_*``, ``core_rst_n``
+     - 76.56 to 77.328
+   * - ``scan_en``
+     - 101.712
+   * - ``core_clk``
+     - 107.328, at the spine
+   * - ``pkt_valid``, ``pkt_data``, ``pkt_ready``, ``fabric_clk``, ``fabric_rst_n``
+     - 137.424 to 150.288
+
+The exact pin positions are those of the LEF. No signal pin is on M8 or M9.
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip routes no signal across the
+macro below M8. M8 and M9 carry the macro's supply mesh, which the abstract gives as pins, and chip
+wiring on those layers must keep the spacing rules to them.
+
+GDS and SRAMs
+-------------
+
+The GDS holds the cell ``fdg_top``, the routed tile as the cell ``fdg_tile`` (sixteen placements)
+and the kit's standard cells. The kit has no layout of ``fakeram_256x64``, so the GDS places an
+empty cell of that name eight times (``u_record_buffer.gen_bank[0..7].u_sram.u_ram``) with the
+origin and orientation of the kit's abstract of the SRAM. The integrator merges the SRAM's layout
+under that cell name before DRC and LVS of the chip. ``make check-handoff`` lists it as the only
+cell of the GDS without layout.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (888.8 ps) and ``fabric_clk`` (1,250 ps) need no phase relation, and the block's own
-crossings between them are synchronised inside. ``core_clk`` drives a tree of about 420 ps insertion
-delay to the far tiles (estimate). The Liberty model carries it, and the chip balances the slices'
-clock to the macro with it, so that the 320 ps output budget on ``ch_*`` holds at the slices.
+crossings between them are synchronised inside. ``core_clk`` enters at the spine, and the macro's
+tree reaches the tile clock pins and then every register inside the tiles and at the top.
+
+.. list-table:: Clock insertion (ps, runs/11)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` Liberty ``min_clock_tree_path``, rise and fall
+     - 475.7, 503.9
+     - 270.7, 277.3
+   * - ``core_clk`` Liberty ``max_clock_tree_path``, rise and fall
+     - 321.8, 596.4
+     - 212.3, 226.0
+   * - ``core_clk`` arrival at the top's registers (clock report), range and mean
+     - 502.4 to 564.8, 537.6
+     - 282.7 to 340.6, 313.4
+   * - ``core_clk`` arrival at the tiles' flops (clock report)
+     - 510.5 to 565.4
+     - 318.0 to 355.6
+   * - ``fabric_clk`` Liberty ``min_clock_tree_path`` and ``max_clock_tree_path``, rise
+     - 102.3, 122.8
+     - 63.5, 78.3
+   * - ``fabric_clk`` arrival at its registers (clock report), mean
+     - 135.7
+     - 80.5
+
+The port budgets are referred to the clock pin of the register nearest the mean arrival
+(``u_dispatcher.queue_b[1][24]_reg`` on ``core_clk`` and ``u_cdc_fifo.entry[9][48]_reg`` on
+``fabric_clk``), so they hold when the slices' registers are clocked that much after the macro's
+``core_clk`` pin. The chip therefore balances the slices' clock to the macro pin's arrival plus
+the mean register arrival, 537.6 ps at SS and 313.4 ps at FF, so that the 320 ps output budget on
+``ch_*`` and the 400 ps input budget on ``strobe`` hold at the slices.
+
+The Liberty models do not carry that figure. Their ``max_clock_tree_path`` rise on ``core_clk``
+lies below the ``min_clock_tree_path`` rise at both corners and near the arrival at the tile clock
+pins (312.0 to 330.1 ps at SS in the clock report). A chip that balances to the mean of the two
+Liberty figures (398.8 ps at SS, 241.5 ps at FF) misses the ``strobe`` hold budget by 44.2 ps at SS
+and 20.5 ps at FF in ``make check-handoff``, which fails on both points until the models are
+corrected.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low and synchronised inside. Either may
 be asserted alone. Both clocks must run while a reset is asserted, and each reset must last at least
 32 ``fabric_clk`` cycles (40 ns). The effect of each reset alone on records in flight is given in
 the interface document (Resets).
 
+Constraints
+-----------
+
+The project's constraints take their reference pins from a procedure of the sign-off
+installation, which the chip does not have. ``fdg_top.func.sdc`` and ``fdg_top.shift.sdc`` are
+therefore written by ``flow/fdg_top/handoff_sdc.tcl`` after the project's constraints have been
+applied to the routed database, with every port delay and its reference pin written out, and need
+no other file. Their first line says so. The SRAM derates name the cell alone
+(``*/fakeram_256x64``), so they apply to any library name under which the SRAM's view is read. The
+reference pins are registers of the netlist, so the constraints are used with ``fdg_top.v`` and
+``fdg_top.spef``, and not with the Liberty model.
+
+``make check-handoff-sdc`` gave the same worst setup and hold slack on all 2,839 ports as the
+project's constraints in both modes, with a largest difference of 0.000 ps.
+
+.. list-table:: Worst port slack in ``func`` over SS, TT and FF (ps, runs/11)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup
+     - Hold
+   * - ``ch_delay``
+     - 352.4
+     - 83.2
+   * - ``ch_valid``
+     - 360.4
+     - 92.5
+   * - ``status_*``
+     - 340.0
+     - 70.9
+   * - ``strobe``
+     - 243.9
+     - 2.1
+   * - ``pkt_valid``
+     - 217.2
+     - 35.5
+   * - ``pkt_data``
+     - 388.9
+     - 9.4
+   * - ``pkt_ready``
+     - 323.6
+     - 87.3
+   * - ``scan_in``, ``scan_out`` (hold only in ``func``)
+     -
+     - 15.1, 51.1
+
 Scan
 ----
 
-The macro has full scan with 230 chains of at most 600 flops on ``scan_in`` and ``scan_out``, and
-one ``scan_en``. Chains 224 and 225 are on ``fabric_clk``, and every other chain is on ``core_clk``.
-No chain crosses a clock domain, so the macro contains no lockup latch, and the chip adds one where
-it joins a macro chain to a chain on another clock.
+The macro has full scan with 230 chains on ``scan_in`` and ``scan_out`` and one ``scan_en``. No
+chain crosses a clock domain, so the macro contains no lockup latch, and the chip adds one where it
+joins a macro chain to a chain on another clock.
+
+.. list-table:: Scan chains (runs/11)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Partition
+     - Clock
+     - Flops per chain
+   * - 0 to 223
+     - tile ``k`` on chains ``14k`` to ``14k+13``
+     - ``core_clk``
+     - 546
+   * - 224, 225
+     - top
+     - ``fabric_clk``
+     - 557
+   * - 226 to 229
+     - top
+     - ``core_clk``
+     - 426, 426, 426, 425
+
+The longest chain has 557 flops, against the limit of 600.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -93,22 +275,34 @@ it joins a macro chain to a chain on another clock.
 Power
 -----
 
-The supplies are brought out as the M8 and M9 mesh, to which the chip's grid connects. Inside, the
-mesh reaches the tiles' M6 straps through short M7 straps. The macro keeps its static IR drop within
-3% of the supply (2% at the top and 1% in the tiles), measured from its M8 and M9 pins, and the
-chip's drop down to those pins is outside that budget. Each SRAM is taken as 2 mW, 16 mW for the
+The supplies are brought out as the M8 and M9 mesh, to which the chip's grid connects. ``VDD`` and
+``VSS`` each have vertical M9 stripes of 1.6 um at a 6.4 um pitch over the full height (107 for
+``VDD``, 108 for ``VSS``) and horizontal M8 stripes of 1.6 um at a 6.4 um pitch (33 and 34). Inside,
+the mesh reaches the tiles' M6 straps through short M7 straps.
+
+The macro's static IR drop is analysed with an ideal supply at every M9 stripe. In runs/11 it was
+0.885% of 0.7 V at the top and 0.669% in the tiles, 1.554% together, within the 3% budget (2% at
+the top and 1% in the tiles), at 487.5 mW. The chip's drop down to the M9 pins is outside that
+budget, so the chip's grid must reach every M9 stripe. Each SRAM is taken as 2 mW, 16 mW for the
 eight, in the west region of the macro.
+
+What the views leave out
+------------------------
+
+- The Liberty models cover ``func`` only, carry no power data and no paths inside the macro (the
+  crossings and the internal hold paths). They are written with the ``func``
+  constraints loaded, their 5% derates included. The ``area`` attribute is the cells' area (75,218 um2), not the outline.
+- The LEF carries no antenna data.
+- The SPEF holds the top's nets only. Flat timing reads ``fdg_tile.spef`` under each instance
+  ``u_tile_0`` to ``u_tile_15``.
+- The GDS has no SRAM layout (see GDS and SRAMs).
+- The kit's Liberty gives the clock gates' falling clock arc a ``when`` condition that stops the
+  gated clocks in OpenSTA under the ``shift`` mode's case on ``scan_en``. The project times with
+  copies of the kit's sequential libraries without that condition, and the chip must do the same
+  to time ``shift`` through the tiles.
 
 Estimates
 ---------
-
-The following figures are estimates until the runs of the repository measure them:
-
-- the cell counts (24,000 per tile, 12,000 at the top, about 3,000 hold buffers and 2,800 port
-  buffers),
-- the tile size of about 70 by 100 um and the macro size of about 700 by 220 um,
-- the clock insertion delay of about 420 ps, and
-- the top's flop count behind the sizes of its scan chains.
 
 The kit's ``fakeram_256x64`` is an abstract model with one typical timing view (0.7 V, 25 C) and no
 real power data. Every timing figure through an SRAM pin and the 2 mW per SRAM rest on it, and
