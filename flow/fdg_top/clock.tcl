@@ -71,6 +71,23 @@ proc trunk_buffer {name x input {master_name BUFx12f_ASAP7_75t_L}} {
   return $net
 }
 
+# A buffer centred on (x, y), in database units, drives the given input pins
+# on a new clock net and is legalized later. Its input is returned.
+proc placed_buffer {name x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master core_clk_${name}_buffer]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block core_clk_$name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return [$inst findITerm A]
+}
+
 # A branch is balanced by a chain of buffers ahead of its first buffer, until
 # the mean arrival over its pins is within half a stage of the target (ps).
 # Each step covers three quarters of the gap at the delay that the last step
@@ -103,15 +120,50 @@ proc balance_branch {buffer pins target} {
   return $changed
 }
 
-# Branches of the top's flops by the first buffer of each, walked up the tree
-# from every register clock pin: {buffer pins ...}
+# A whole stage of a chain moves a branch some 19 ps, so the last two buffers
+# of its chain are then sized to bring the mean arrival over its pins nearest
+# the target (ps). Each is tried in every size in turn, twice.
+set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+proc trim_branch {buffer pins target} {
+  set block [ord::get_db_block]
+  set stages {}
+  set input [[$block findInst $buffer] findITerm A]
+  while {[llength $stages] < 2} {
+    set delay [[driver_iterm [$input getNet]] getInst]
+    if {![string match ${buffer}_delay_* [$delay getName]]} break
+    lappend stages $delay
+    set input [$delay findITerm A]
+  }
+  foreach pass {0 1} {
+    foreach delay $stages {
+      set best [$delay getMaster]
+      set best_offset [expr {abs([mean_arrival $pins] - $target)}]
+      foreach name $::trim_masters {
+        $delay swapMaster [[ord::get_db] findMaster $name]
+        set offset [expr {abs([mean_arrival $pins] - $target)}]
+        if {$offset < $best_offset} {
+          set best [$delay getMaster]
+          set best_offset $offset
+        }
+      }
+      $delay swapMaster $best
+    }
+  }
+  puts [format "clock: %s trimmed to %.1f ps against %.1f ps, chain ends in %s" $buffer [mean_arrival $pins] $target \
+    [join [lmap delay $stages {[$delay getMaster] getName}] " and "]]
+}
+
+# Branches of the top's flops and SRAMs by the first buffer of each, walked up
+# the tree from every register and SRAM clock pin: {buffer pins ...}
 proc clock_branches {} {
   set branches {}
-  foreach pin [dict get [clock_sinks] register] {
+  set sinks [clock_sinks]
+  foreach pin [concat [dict get $sinks register] [dict get $sinks sram]] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     while {1} {
       set driver [[driver_iterm $net] getInst]
-      if {[regexp {^core_clk_(registers|relay_\d+)_buffer$} [$driver getName]]} {
+      if {[regexp {^core_clk_(registers|srams|spine_\d+|relay_\d+)_buffer$} [$driver getName]]} {
         dict lappend branches [$driver getName] $pin
         break
       }

@@ -9,8 +9,9 @@ set micron [$block getDbUnitsPerMicron]
 # The top's long clock wires route on M6 and M7, so the estimates take M6.
 set_wire_rc -clock -layer M6
 
-# The SRAMs come off the clock before the tree is built, since the builder would
-# give them a macro tree of their own, clocked well before the registers.
+# The SRAMs come off the register tree, since the builder would give them a
+# macro tree of their own there, clocked well before the registers. They get
+# a branch of their own below.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -63,40 +64,115 @@ for {set column 0} {$column < 8} {incr column} {
   }
 }
 
-# register branch beside the root, for the top's own flops
-set registers [trunk_buffer registers 1.0 $root]
-foreach iterm [$clock_port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "core_clk_root_buffer"} {
-    $iterm disconnect
-    $iterm connect $registers
+# the top's own registers by the data that they serve
+# A relay drives the sequencer and reset inputs of one tile pair, through
+# inverters and buffers only, and sits in the spine under the pair's clock
+# pin, so it takes a branch from that pair's tap. The registers of the west
+# region get a tree of their own, and the dispatcher's registers that the
+# placer spread into the spine and the first channels one from the nearest tap.
+# An earlier split by position alone put 524 of these into the relays' trees.
+set relay_column {}
+for {set column 0} {$column < 8} {incr column} {
+  foreach tile [list u_tile_$column u_tile_[expr {$column + 8}]] {
+    foreach iterm [[$block findInst $tile] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match seq_* $pin] && $pin ne "core_rst_n"} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || [[$driver getMaster] isSequential]} break
+        set inputs [lmap candidate [$driver getITerms] {expr {[$candidate isInputSignal] ? $candidate : [continue]}}]
+        if {[llength $inputs] != 1} {
+          set driver ""
+          break
+        }
+        set net [[lindex $inputs 0] getNet]
+      }
+      if {$driver ne "" && [[$driver getMaster] isSequential]} {
+        dict set relay_column [$driver getName] $column
+      }
+    }
   }
 }
 
-# The relay registers in the spine get a branch from their column's tap, since
-# the register tree would reach them across the whole array.
 set west_edge [[[$block findInst u_tile_0] getBBox] xMin]
-set relay_columns {}
-foreach iterm [$registers getITerms] {
+set branch_pins {}
+foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || [lindex [$inst getLocation] 0] < $west_edge} continue
-  set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
-  set column 0
-  for {set candidate 1} {$candidate < 8} {incr candidate} {
-    if {abs([lindex $tap_x $candidate] - $x) < abs([lindex $tap_x $column] - $x)} {
-      set column $candidate
+  if {[$iterm isOutputSignal] || [$inst getName] eq "core_clk_root_buffer"} continue
+  if {[dict exists $relay_column [$inst getName]]} {
+    set branch relay_[dict get $relay_column [$inst getName]]
+  } elseif {[lindex [$inst getLocation] 0] < $west_edge} {
+    set branch registers
+  } else {
+    set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
+    set column 0
+    for {set candidate 1} {$candidate < 8} {incr candidate} {
+      if {abs([lindex $tap_x $candidate] - $x) < abs([lindex $tap_x $column] - $x)} {
+        set column $candidate
+      }
     }
+    set branch spine_$column
   }
-  if {$column ni $relay_columns} {
-    set relay_net($column) [trunk_buffer relay_$column [lindex $tap_x $column] [$block findNet core_clk_tap_$column] BUFx4_ASAP7_75t_L]
-    lappend relay_columns $column
+  dict lappend branch_pins $branch $iterm
+}
+
+# The west region's branches take their clock at the first column's tap too,
+# rather than at the root, so that their path holds the same trunk stages and
+# wire as the tiles' and follows them across the corners. From the root they
+# needed a chain of 20 stages, which came out 25 ps early at FF.
+set tree_nets {}
+foreach branch [lsort -dictionary [dict keys $branch_pins]] {
+  if {[regexp {_(\d+)$} $branch -> column]} {
+    set net [trunk_buffer $branch [lindex $tap_x $column] [$block findNet core_clk_tap_$column] BUFx4_ASAP7_75t_L]
+  } else {
+    set net [trunk_buffer $branch [lindex $tap_x 0] [$block findNet core_clk_tap_0]]
   }
-  $iterm disconnect
-  $iterm connect $relay_net($column)
+  foreach iterm [dict get $branch_pins $branch] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
+  puts "clock: branch $branch of [llength [dict get $branch_pins $branch]] pins"
 }
-foreach column $relay_columns {
-  set relay_pins($column) [get_pins -of_objects [get_nets core_clk_relay_$column] -filter "direction == input"]
+
+# SRAM branch
+# The SRAM clock pins face each other across the channel between the two SRAM
+# columns, a pair at each of four heights. A buffer in the channel beside each
+# pair drives both pins, and the pair buffers hang on a binary tree up the
+# channel's middle, so that every pin sees the same wire. The builder's own
+# tree over these pins left 49 ps between them.
+set sram_rows {}
+set channel_x 0.0
+foreach inst $srams {
+  lassign [iterm_center [$inst findITerm clk]] x y
+  dict lappend sram_rows $y [$inst findITerm clk]
+  set channel_x [expr {$channel_x + $x / double([llength $srams])}]
 }
-puts "clock: trunk of [llength [get_cells core_clk_*_buffer]] buffers, [llength [$registers getITerms]] pins on the register branch"
+set inputs {}
+foreach y [lsort -integer [dict keys $sram_rows]] {
+  lappend inputs [list $y [placed_buffer srams_row_[llength $inputs] $channel_x $y [dict get $sram_rows $y]]]
+}
+set level 0
+while {[llength $inputs] > 1} {
+  set parents {}
+  foreach {first second} $inputs {
+    set y [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    set loads [list [lindex $first 1] [lindex $second 1]]
+    lappend parents [list $y [placed_buffer srams_${level}_[llength $parents] $channel_x $y $loads]]
+  }
+  set inputs $parents
+  incr level
+}
+[lindex $inputs 0 1] connect [trunk_buffer srams [lindex $tap_x 0] [$block findNet core_clk_tap_0]]
+dict set branch_pins srams [lmap inst $srams {$inst findITerm clk}]
+puts "clock: branch srams of [llength $srams] pins, [llength [get_cells core_clk_srams_*_buffer]] buffers in the channel"
+puts "clock: trunk of [llength [get_cells core_clk_*_buffer]] buffers"
 
 # wide rule on the trunk, whose nets route on M6 and M7
 # The deck allows no M6 or M7 width that is an even multiple of the minimum,
@@ -120,20 +196,19 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# trees below the register and relay branches and for the fabric clock
+# trees below the branches and for the fabric clock
 # The list keeps the builder off the trunk.
-set tree_nets [concat core_clk_registers [lmap column $relay_columns {string cat core_clk_relay_ $column}] fabric_clk]
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [concat $tree_nets fabric_clk] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -apply_ndr none
+  -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# register and relay branches balanced to the tiles
+# branches balanced to the tiles
 # The tile's flops are clocked at its pin's arrival plus the insertion that its
-# view gives, so each branch of the top's flops is lengthened by a buffer chain
-# until they reach the same time at the slow corner. Derates are off for the
-# comparison.
+# view gives, so each branch of the top's flops and the SRAM branch is
+# lengthened by a buffer chain until they reach the same time at the slow
+# corner. Derates are off for the comparison.
 unset_timing_derate
 set insertion [tile_insertion $::env(TILE_LIB_SS)]
 set tile_target [expr {[mean_arrival [dict get [clock_sinks] tile]] + [tcl::mathop::+ {*}$insertion] / 2}]
@@ -143,81 +218,68 @@ puts [format "clock: tile pins plus insertion %.1f ps, top registers %.1f ps bef
 if {$tile_target - $register_arrival > 600} {
   error "the tile view gives [lindex $insertion 1] ps of insertion, which is no built tree"
 }
-# Each SRAM clock pin gets a buffer of its own beside it. The pin takes
-# 25 fF, more than a whole leaf of flops, so the buffer is a BUFx8.
-set index 0
-foreach inst $srams {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] core_clk_sram_${index}_buffer]
-  lassign [iterm_center [$inst findITerm clk]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block core_clk_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  incr index
-}
 
-# legalized before the taps are chosen, since the pin lies inside the
-# SRAM's keep-out and the buffer would move after the choice
-detailed_placement
-
-# The buffer's input taps the register tree where the SRAM pin then arrives
-# closest to the registers' mean. The nearest leaf level alone left two SRAMs
-# at the ends of the columns 40 um from any leaf and 30 ps late, so the
-# inputs of the leaf buffers and of the buffers above them that have a pin
-# within 80 um are each tried.
-set leaf_drivers [lmap net [leaf_nets $register_pins] {[driver_iterm $net] getInst}]
-set tap_nets {}
-foreach driver $leaf_drivers {
-  set input_net [[$driver findITerm A] getNet]
-  lappend tap_nets $input_net
-  set parent [[driver_iterm $input_net] getInst]
-  if {[string match BUF* [[$parent getMaster] getName]]} {
-    lappend tap_nets [[$parent findITerm A] getNet]
+# The builder hangs a register that its clustering left alone on a buffer of
+# an upper level, some 30 ps before its neighbours, and can leave one far from
+# its leaf buffer: a dispatcher register 23 um from its leaf took a global
+# route round the crowded spine and 815 ps of clock slew. Each such register
+# moves to the nearest leaf buffer of its tree.
+set leaves {}
+set moved_pins {}
+foreach tree_net [$block getNets] {
+  if {[$tree_net getSigType] ne "CLOCK" || ![regexp {core_clk_\w+$} [$tree_net getName] root_net] || $root_net ni $tree_nets} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$tree_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      incr buffers
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    }
   }
-}
-set tap_nets [lsort -unique $tap_nets]
-set reach [expr {80 * $micron}]
-set index 0
-foreach inst $srams {
-  set buffer [$block findInst core_clk_sram_${index}_buffer]
-  set sram_pin [get_pins [$inst getName]/clk]
-  lassign [iterm_center [$inst findITerm clk]] x y
-  set best ""
-  foreach net $tap_nets {
-    set distance ""
-    foreach iterm [$net getITerms] {
-      lassign [iterm_center $iterm] pin_x pin_y
-      set pin_distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$distance eq "" || $pin_distance < $distance} {
-        set distance $pin_distance
+  if {$buffers && [llength $registers]} {
+    lappend moved_pins {*}$registers
+  } elseif {!$buffers && [llength $registers]} {
+    dict lappend leaves $root_net $tree_net
+    lassign [iterm_center [driver_iterm $tree_net]] leaf_x leaf_y
+    foreach iterm $registers {
+      lassign [iterm_center $iterm] x y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > 15 * $micron} {
+        lappend moved_pins $iterm
       }
     }
-    if {$distance > $reach} continue
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set offset [expr {abs([get_property $sram_pin arrival_max_rise] - $register_arrival)}]
-    if {$best eq "" || $offset < $best_offset} {
-      set best $net
-      set best_offset $offset
+  }
+}
+foreach iterm $moved_pins {
+  set net [$iterm getNet]
+  regexp {core_clk_\w+$} [$net getName] root_net
+  if {![dict exists $leaves $root_net]} continue
+  lassign [iterm_center $iterm] x y
+  set best ""
+  foreach leaf [dict get $leaves $root_net] {
+    lassign [iterm_center [driver_iterm $leaf]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
     }
-    [$buffer findITerm A] disconnect
   }
-  if {$best eq ""} {
-    error "clock: no register tree net within 80 um of [$inst getName]"
-  }
-  [$buffer findITerm A] connect $best
-  puts [format "clock: [$inst getName] on [$best getName], %.1f ps from the registers' mean" $best_offset]
-  incr index
+  if {$best eq $net} continue
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "clock: %s from %s to %s, %.1f um away" [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double($micron)}]]
 }
 estimate_parasitics -placement
 
 # Legalizing one chain moves its neighbours, so the branches are balanced
 # in rounds until none changes.
-set branches [list core_clk_registers_buffer $register_pins]
-foreach column $relay_columns {
-  lappend branches core_clk_relay_${column}_buffer $relay_pins($column)
+set branches {}
+foreach branch [lsort -dictionary [dict keys $branch_pins]] {
+  lappend branches core_clk_${branch}_buffer [lmap iterm [dict get $branch_pins $branch] {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
 }
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
@@ -226,6 +288,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$changed} break
 }
+foreach {buffer pins} $branches {
+  trim_branch $buffer $pins $tile_target
+}
+detailed_placement
+estimate_parasitics -placement
 report_hierarchy_skew 4_cts_clock $insertion
 
 detailed_placement
