@@ -700,10 +700,11 @@ pins for hold buffers.
 
 The flow derives the outline again from the synthesized netlist. The tile's core is sized for 58%
 of its cell area with scan flops (3,645 um2), about 0.7 as wide as it is tall, which gives a
-66.2 x 95.0 um core and a 68.3 x 97.2 um die. The west region is sized for 54% of the top's
-cells (2,044 um2), the SRAMs (5,618 um2) and 3,495 planned hold and port buffers, and is
-68.3 um wide. With 9.9 um channels, a 10 um spine and 5 um strips the die is 689.0 x 214.7 um, an
-aspect ratio of 3.2. These figures come from the placement runs recorded in the project's run
+66.2 x 95.0 um core and a 68.3 x 97.2 um die. The west region is sized for the SRAMs
+(5,618 um2) and 85% of the top's synthesized cells (2,045 um2) at 54%, since placement puts the
+spine's relays and the logic beside the tiles and channel ports outside it and adds fewer buffers
+inside it. It is 63.5 um wide and holds 54.0% once placed. With 9.9 um channels, a 10 um spine and
+5 um strips the die is 684.2 x 214.7 um, an aspect ratio of 3.2. These figures come from the placement runs recorded in the project's run
 records, and they move when the netlist does.
 
 Pins

@@ -34,38 +34,32 @@ set spine 10.0
 set channel_limit 10.0
 set column_pitch [snap [expr {$tile_width + $channel_limit - 0.1}] $site_width floor]
 
-# The west region is sized for the top's cells and SRAMs at 54%, with the hold
-# buffers on the SRAM inputs and the buffers on the west ports that come later.
+# The west region is sized for the top's cells and SRAMs at 54% as placed.
+# Placement keeps about 85% of the synthesized cell area there: the spine's
+# relays and the logic beside the tiles and channel ports leave it (657 um2 in
+# runs/11), and its port and repair buffers add back less (159 um2). Sized for
+# every synthesized cell and 3,495 planned buffers, the region came to 50.1%.
 set cell_area 0.0
 set sram_area 0.0
-set sram_inputs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
   if {[$master getName] eq "fakeram_256x64"} {
     set sram_area [expr {$sram_area + $area}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ![$iterm isClocked]} {
-        incr sram_inputs
-      }
-    }
   } elseif {![$master isBlock]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set west_ports [llength [get_ports -quiet -filter "name !~ ch_*" *]]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set buffer_area [expr {[$buffer_master getWidth] * [$buffer_master getHeight] / double($micron * $micron)}]
-set planned_buffers [expr {5 * $sram_inputs + $west_ports}]
-set west_area [expr {($cell_area + $sram_area + $planned_buffers * $buffer_area) / 0.54}]
+set placed_share 0.85
+set west_area [expr {($placed_share * $cell_area + $sram_area) / 0.54}]
 
 set row_b_y [snap $edge_strip $row_height ceil]
 set row_a_y [expr {$row_b_y + [snap [expr {$tile_height + $spine}] $row_height]}]
 set die_height [snap [expr {$row_a_y + $tile_height + $edge_strip}] $row_height ceil]
 set west_width [snap [expr {$west_area / $die_height}] $site_width ceil]
 set die_width [snap [expr {$west_width + 7 * $column_pitch + $tile_width + $edge_strip}] $site_width ceil]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, %d planned buffers, west region %.2f um" \
-  $cell_area $sram_area $planned_buffers $west_width]
+puts [format "floorplan: cells %.0f um2, %.0f%% of them expected west, SRAMs %.0f um2, west region %.2f um" \
+  $cell_area [expr {100 * $placed_share}] $sram_area $west_width]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 # rows stop one row short of the die edge, so the outer rails and their vias stay inside
