@@ -64,8 +64,9 @@ set_false_path -setup -to [get_ports scan_out[*]]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# Pointer and acknowledge crossings into the fabric side are bounded to one fabric_clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Pointer and acknowledge crossings into the fabric side are bounded to one core_clk period, the launching one,
+# so that a Gray-coded read pointer settles before its next change is launched and at most one bit is in flight.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
