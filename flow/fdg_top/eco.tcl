@@ -12,18 +12,25 @@ foreach corner $flow_corners {
   read_spef -corner $corner build/fdg_top/6_final.spef
 }
 
+set delay_cells 0
+define_process_corner -ext_model_index 0 X
+
+# routing as in the routing stage, with the fill taken out for new cells
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+remove_fillers
 set masters [instance_masters]
 set pins_before [net_pins]
-set delay_cells 0
+global_route -start_incremental
 
 # SRAM clock taps
-# The clock tree stage chose each SRAM's tap on placement estimates, and the
-# pins came out of routing 14 to 65 ps after the registers' mean. Each SRAM
-# buffer moves to the register tree net that has a sink within 100 um of it
-# whose extracted arrival, plus the new input wire and the buffer's own stage
-# as measured, lies nearest that mean. Within 25 um and within 50 um the two
-# SRAMs at the north ends of the columns found no sink nearer than 54 ps
-# late; the upper levels of the tree lie some 80 um south of them.
+# The clock tree stage gives the SRAMs a balanced branch of their own, one
+# buffer to each facing pair, on placement estimates. A pair buffer whose
+# pins come out of routing more than 10 ps from the registers' mean moves to
+# the register tree net that has a sink within 100 um of it whose extracted
+# arrival, plus the new input wire and the buffer's own stage as measured,
+# lies nearest that mean.
 read_constraints constraints/fdg_top.func.sdc
 unset_timing_derate
 set block [ord::get_db_block]
@@ -167,26 +174,31 @@ foreach pin $register_pins {
     [get_full_name $pin] $slew $from [$best getName] $best_distance $best_offset]
 }
 puts "eco: $far far flops moved"
+set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  set buffer [[driver_iterm [[$inst findITerm clk] getNet]] getInst]
+  dict lappend sram_buffers [[driver_iterm [[$inst findITerm clk] getNet]] getInst] [get_pins [$inst getName]/clk]
+}
+dict for {buffer sram_pins} $sram_buffers {
   set tap [[$buffer findITerm A] getNet]
   set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-  set stage [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $input_arrival}]
+  set stage [expr {[mean_arrival $sram_pins] - $input_arrival}]
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
   set best $tap
   set best_offset [expr {abs($input_arrival + $stage - $register_arrival)}]
-  foreach net $tree_nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $micron}]
-      if {$distance > 100} continue
-      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-      set offset [expr {abs($arrival + [tap_wire_delay $distance] + $stage - $register_arrival)}]
-      if {$offset < $best_offset} {
-        set best $net
-        set best_offset $offset
+  if {$best_offset > 10} {
+    foreach net $tree_nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $micron}]
+        if {$distance > 100} continue
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set offset [expr {abs($arrival + [tap_wire_delay $distance] + $stage - $register_arrival)}]
+        if {$offset < $best_offset} {
+          set best $net
+          set best_offset $offset
+        }
       }
     }
   }
@@ -194,65 +206,73 @@ foreach inst [$block getInsts] {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
   }
-  puts [format "eco: [$inst getName] on [$best getName], %.1f ps from the registers' mean expected" $best_offset]
+  puts [format "eco: %s (%d SRAMs) on %s, %.1f ps from the registers' mean expected" [$buffer getName] \
+    [llength $sram_pins] [$best getName] $best_offset]
 }
 
-# routing as in the routing stage
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
-remove_fillers
-global_route -start_incremental
-
-# slew, capacitance and fanout on the resizer's own estimate
-read_constraints constraints/fdg_top.func.sdc
-repair_design -slew_margin 10
-
-# hold in shift, then setup and hold in func
-# Flat timing across the tile boundary read hold up to 10 ps worse at FF than
-# the top alone on the tile's view, so hold is repaired 10 ps past zero.
-read_constraints constraints/fdg_top.shift.sdc
-report_hold "shift before"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-pad_hold_endpoints
-report_hold "shift repaired"
-
-read_constraints constraints/fdg_top.func.sdc
-report_setup "func before"
-report_hold "func before"
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-pad_hold_endpoints
-report_setup "func repaired"
-report_hold "func repaired"
-
-# slew on the extracted wires
-# Seven nets at the west edge, between scan ports and their buffers across the
-# tile array, came out of an earlier ECO up to 25 ps over the cells' 320 ps
-# slew limit, since repair_design does not see them on its own estimate of
-# these wires. Each two-pin wire that the repairs above left untouched, and
-# so still has its extracted parasitics, gets a buffer halfway if its slew is
-# over 300 ps. The nets that the repairs changed have only the resizer's
-# estimate now and are left out.
-read_constraints constraints/fdg_top.func.sdc
-puts "eco: [split_slow_wires 300 BUFx4_ASAP7_75t_L [touched_nets $masters $pins_before]] wires split"
-
-legalize_changed $masters
-destroy_touched_wires $masters $pins_before
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
-# Every signal net is routed again in detail along the global routes. With the
-# old wires of the untouched nets kept, the router stopped twice in its second
-# pass on a spine flop's scan input (DRT-1231): this session's pin access no
-# longer offered the point at which the pin's old wire met it, and the error
-# ends the process.
-destroy_all_wires
-detailed_route -output_drc $::env(REPORT_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco route: $violations violations after detailed routing"
-if {$violations > 0} {
-  write_db build/fdg_top/7_eco_failed.odb
-  error "detailed routing left $violations violations, see $::env(REPORT_DIR)/7_eco_drc.rpt"
+# the retapped clock nets routed and extracted, so that every repair below
+# times the clock as it will stand
+if {[llength [touched_nets $masters $pins_before]] > 0} {
+  route_and_extract $masters $pins_before build/fdg_top/7_eco_clock.spef
+  report_hierarchy_skew 7_eco_retap_clock [tile_insertion $::env(TILE_LIB_SS)]
+} else {
+  global_route -end_incremental
 }
+
+# One pass of repairs on the extracted database, routed and extracted again.
+# Hold is repaired 10 ps past zero in both modes, since flat timing across the
+# tile boundary read hold up to 10 ps worse at FF than the top alone on the
+# tile's view. Setup is repaired 15 ps past zero, since routing every net
+# anew moved the worst setup path by 16 to 37 ps from the repair's estimate
+# (a synchronous reset from the west region to the dispatcher's registers in
+# the spine).
+proc repair_pass {label} {
+  set masters [instance_masters]
+  set pins_before [net_pins]
+  global_route -start_incremental
+
+  # slew on the extracted wires, ahead of the resizer's estimate
+  read_constraints constraints/fdg_top.func.sdc
+  puts "eco $label: [split_slow_wires 300 BUFx4_ASAP7_75t_L] wires split"
+  repair_design -slew_margin 10
+
+  # hold in shift, then setup and hold in func
+  read_constraints constraints/fdg_top.shift.sdc
+  report_hold "$label shift before"
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  pad_hold_endpoints
+  report_hold "$label shift repaired"
+  read_constraints constraints/fdg_top.func.sdc
+  report_setup "$label func before"
+  report_hold "$label func before"
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  pad_hold_endpoints
+  report_setup "$label func repaired"
+  report_hold "$label func repaired"
+
+  route_and_extract $masters $pins_before build/fdg_top/7_eco_$label.spef
+}
+
+# A miss left on the routed extraction, a hold slack under half the margin
+# above or a slew over the cells' 320 ps limit, takes another pass, up to
+# three in all.
+proc misses {label} {
+  read_constraints constraints/fdg_top.shift.sdc
+  set shift_hold [worst_slack min]
+  read_constraints constraints/fdg_top.func.sdc
+  set hold [expr {min($shift_hold, [worst_slack min])}]
+  set setup [worst_slack max]
+  set slow [slow_pin_count 320]
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d pins over 320 ps of slew" $label $setup $hold $slow]
+  return [expr {$setup < 0 || $hold < 5 || $slow > 0}]
+}
+foreach pass {first second third} {
+  repair_pass $pass
+  file rename -force build/fdg_top/7_eco_$pass.spef build/fdg_top/7_eco.spef
+  if {![misses $pass]} break
+}
+file delete -force build/fdg_top/7_eco_clock.spef
 
 # fill and supplies as in routing
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -264,12 +284,6 @@ write_def build/fdg_top/7_eco.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} build/fdg_top/7_eco.v
 
 # extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/fdg_top/7_eco.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner build/fdg_top/7_eco.spef
-}
 report_setup "func routed"
 report_hold "func routed"
 report_check_types -max_slew -max_capacitance -violators

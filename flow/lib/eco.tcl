@@ -161,18 +161,14 @@ proc wire_split_point {x0 y0 x1 y1 macros} {
   return $best
 }
 
-# Wires over the slew limit (ps) on the parasitics that are read, each with
-# one driver and one load and not among the skipped net names, get a buffer
-# about halfway along their route. repair_design works on its own estimate of
-# a wire, which for the scan nets that cross the tile array to the west edge
+# Loads over the slew limit (ps) on the parasitics that are read get a buffer
+# about halfway along the route from their driver to their mean position,
+# which then drives only them. repair_design works on its own estimate of a
+# wire, which for the scan nets that cross the tile array to the west edge
 # came out below what extraction gives, so these are split on the extracted
-# slew. Returns the count.
-proc split_slow_wires {limit buffer_cell skip} {
+# slew. Clock nets are left to the clock tree. Returns the count.
+proc split_slow_wires {limit buffer_cell} {
   set block [ord::get_db_block]
-  set skipped {}
-  foreach name $skip {
-    dict set skipped $name 1
-  }
   set micron [$block getDbUnitsPerMicron]
   set macros {}
   foreach inst [$block getInsts] {
@@ -181,37 +177,115 @@ proc split_slow_wires {limit buffer_cell skip} {
       lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set count 0
+  set slow {}
   foreach pin [get_pins -filter "direction == input" *] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {[dict exists $skipped [$net getName]]} continue
-    set name [get_full_name $pin]
-    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-      puts [format "eco: %s at %.1f ps is on a net of more than two pins, left to repair_design" $name $slew]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts [format "eco: %s at %.1f ps is on clock net %s, left to the clock tree" [get_full_name $pin] $slew [$net getName]]
       continue
     }
-    set driver [driver_iterm $net]
-    lassign [$driver getAvgXY] found x0 y0
-    lassign [$iterm getAvgXY] found x1 y1
-    set point [wire_split_point $x0 $y0 $x1 $y1 $macros]
+    dict lappend slow [$net getName] [list $pin $iterm $slew]
+  }
+  set count 0
+  dict for {name loads} $slow {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        lassign [$iterm getAvgXY] found x0 y0
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver $bterm
+          lassign [$bterm getFirstPinLocation] found x0 y0
+        }
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco: $name has no driver, left as it is"
+      continue
+    }
+    set x1 0
+    set y1 0
+    set pins {}
+    foreach load $loads {
+      lassign $load pin iterm slew
+      lassign [$iterm getAvgXY] found x y
+      set x1 [expr {$x1 + $x / [llength $loads]}]
+      set y1 [expr {$y1 + $y / [llength $loads]}]
+      lappend pins $pin
+    }
+    set point [wire_split_point $x0 $y0 [expr {round($x1)}] [expr {round($y1)}] $macros]
     if {$point eq ""} {
-      puts [format "eco: %s at %.1f ps has no free point along its route" $name $slew]
+      puts "eco: $name has no free point along its route"
       continue
     }
     incr count
     lassign $point x y
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
       -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-    puts [format "eco: %s at %.1f ps, wire from %s split at %.1f %.1f um" $name $slew \
-      [[$driver getInst] getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]
+    puts [format "eco: %s, %d of %d loads up to %.1f ps, split at %.1f %.1f um" $name [llength $loads] \
+      [llength [$net getITerms]] $worst [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   }
   return $count
 }
 
+# input pins over the slew limit (ps) on the parasitics that are read
+proc slow_pin_count {limit} {
+  set count 0
+  foreach pin [get_pins -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# worst slack (ps) of a path delay (max or min) over the flow's corners
+proc worst_slack {path_delay} {
+  set worst ""
+  foreach corner $::flow_corners {
+    set slack [get_property [lindex [find_timing_paths -path_delay $path_delay -scenes $corner -sort_by_slack] 0] slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# the touched nets placed and routed again along new global routes, every
+# signal net detailed-routed anew, then extracted and read back at each corner
+proc route_and_extract {masters pins_before spef} {
+  legalize_changed $masters
+  destroy_touched_wires $masters $pins_before
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/[file rootname [file tail $spef]]_congestion.rpt
+  # With the old wires of the untouched nets kept, the router stopped twice in
+  # its second pass on a spine flop's scan input (DRT-1231): the session's pin
+  # access no longer offered the point at which the pin's old wire met it,
+  # and the error ends the process.
+  destroy_all_wires
+  detailed_route -output_drc $::env(REPORT_DIR)/[file rootname [file tail $spef]]_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco route: $violations violations after detailed routing"
+  if {$violations > 0} {
+    write_db [file rootname $spef]_failed.odb
+    error "detailed routing left $violations violations, see $::env(REPORT_DIR)/[file rootname [file tail $spef]]_drc.rpt"
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
 
 # wires of every signal net, so that detailed routing takes them all anew
 # along the global routes
