@@ -149,3 +149,4 @@ signoff:
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include scripts/inside_watch.mk

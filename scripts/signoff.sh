@@ -53,6 +53,7 @@ step top_signoff signoff_pass $out/top.signoff signoff/fdg_top.toml -j $threads
 
 # the project's own checks
 step reset_x make check-reset-x
+step inside_watch make THREADS=$threads check-inside-watch
 step scan make THREADS=$threads check-scan
 step latency make check-latency LOG=build/signoff/fdg_top/bench/run.test=workload.log
 step slvt make check-slvt

@@ -142,11 +142,6 @@ module fdg_tb;
   int                           tile_turn_ordinal [2];
   int                           tile_turns;
 
-  // watchers bound into the design
-  int                           lone_gate_cells = 0;
-  int                           output_gate_watches = 0;
-  int                           credit_watches = 0;
-
   // figures
   localparam int MEASURE_ENTRIES = 1024;
   longint                       measured_edges [MEASURE_ENTRIES];
@@ -296,15 +291,6 @@ module fdg_tb;
     if (which[0]) core_rst_n = 1'b1;
     if (which[1]) fabric_rst_n = 1'b1;
   endtask
-
-  // The lone tile's output gate is open for a sample turn and three cycles after it. With
-  // the turn taken at edge E, its enable rises after edge E and falls after edge E + 2*LINES + 3.
-  function automatic bit output_gate_due(input longint cycle);
-    for (int i = 0; i < 2; i++) begin
-      if (cycle >= tile_turn_edge[i] && cycle <= tile_turn_edge[i] + 2 * LINES + 2) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
 
   // strobe side
   int                           core_pc;
@@ -729,13 +715,6 @@ module fdg_tb;
       end
       if (worst != 8 || spread != 0) fail($sformatf("strobe latency %0d, spread %0d", worst, spread));
     end
-    // gate-level netlists hold the clock gates and the dispatcher as bare cells
-    if (lone_gate_cells > 0 && output_gate_watches != 1) begin
-      fail($sformatf("%0d clock gate cells in the lone tile, %0d of them its output gate",
-                     lone_gate_cells, output_gate_watches));
-    end
-    if (output_gate_watches == 0) $display("note: lone tile has no clock gate cell, output gate unwatched");
-    if (credit_watches == 0) $display("note: no dispatcher module, credits not watched");
     $display("%s: %0d beats, %0d strobes with words, %0d core cycles", test_name, beats_accepted,
              accepted_strobes, core_cycle);
     if (failures == 0) begin
@@ -757,77 +736,3 @@ module fdg_tb;
   end
 
 endmodule
-
-// output gate of the lone tile, closed while its output stage is idle
-module fdg_gate_watch (
-  input logic CLK,
-  input logic ENA,
-  input logic GCLK
-);
-  /*verilator tracing_off*/
-
-  string path;
-  bit    lone_output;
-  int    pulses;
-
-  initial begin
-    path = $sformatf("%m");
-    lone_output = path == "fdg_tb.tile.u_output_gate.u_cell.u_gate_watch";
-    if (path.substr(0, 11) == "fdg_tb.tile.") fdg_tb.lone_gate_cells++;
-    if (lone_output) fdg_tb.output_gate_watches++;
-    pulses = 0;
-  end
-
-  always @(posedge GCLK) pulses++;
-
-  // a gated edge was enabled in the low phase before it, so it is judged one cycle back
-  always @(negedge CLK) begin
-    if (lone_output && fdg_tb.tile_rst_n && fdg_tb.outputs_settled) begin
-      if (ENA !== 1'b0 && !fdg_tb.output_gate_due(fdg_tb.core_cycle)) begin
-        fdg_tb.fail($sformatf("lone tile output gate enabled at core cycle %0d with no sample turn since %0d",
-                              fdg_tb.core_cycle, fdg_tb.core_cycle - 2 * fdg_pkg::LINES - 2));
-      end
-      if (pulses != 0 && !fdg_tb.output_gate_due(fdg_tb.core_cycle - 1)) begin
-        fdg_tb.fail($sformatf("lone tile output clock pulsed at edge %0d with the output stage idle",
-                              fdg_tb.core_cycle));
-      end
-    end
-    pulses = 0;
-  end
-
-endmodule
-
-bind ICGx1_ASAP7_75t_L fdg_gate_watch u_gate_watch (
-  .CLK  (CLK),
-  .ENA  (ENA),
-  .GCLK (GCLK)
-);
-
-// dispatcher credits, never above the four entries of an engine FIFO
-module fdg_credit_watch (
-  input logic       clk,
-  input logic       reset_n,
-  input logic [2:0] credit [64]
-);
-  /*verilator tracing_off*/
-
-  initial fdg_tb.credit_watches++;
-
-  always @(posedge clk) begin
-    if (reset_n && fdg_tb.outputs_settled) begin
-      for (int engine = 0; engine < 64; engine++) begin
-        if (credit[engine] > 3'd4) begin
-          fdg_tb.fail($sformatf("engine %0d holds %0d credits at core cycle %0d", engine, credit[engine],
-                                fdg_tb.core_cycle));
-        end
-      end
-    end
-  end
-
-endmodule
-
-bind fdg_dispatcher fdg_credit_watch u_credit_watch (
-  .clk     (clk),
-  .reset_n (reset_n),
-  .credit  (credit)
-);
