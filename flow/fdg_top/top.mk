@@ -11,7 +11,9 @@ TOP_FLOW := flow/fdg_top/setup.tcl flow/fdg_top/checks.tcl $(FLOW_LIB)
 # top is signed off with.
 PLACED_TILE := build/fdg_tile/fdg_tile.lef $(foreach corner,ss tt ff,build/fdg_tile/fdg_tile_$(corner).lib)
 ROUTED_TILE := build/fdg_tile/routed/fdg_tile.lef $(foreach corner,ss tt ff,build/fdg_tile/routed/fdg_tile_$(corner).lib)
-TOP_TILE_VIEWS ?= placed
+# Without a choice on the command line the routed views are taken once they
+# exist, since a call with the placed views floorplans a routed top again.
+TOP_TILE_VIEWS ?= $(if $(filter 4,$(words $(wildcard $(ROUTED_TILE)))),routed,placed)
 EARLY_TILE := $(if $(filter routed,$(TOP_TILE_VIEWS)),$(ROUTED_TILE),$(PLACED_TILE))
 TILE_GDS := build/fdg_tile/7_eco.gds
 tile_views = TILE_LEF=$(word 1,$(1)) TILE_LIB_SS=$(word 2,$(1)) TILE_LIB_TT=$(word 3,$(1)) TILE_LIB_FF=$(word 4,$(1))
