@@ -269,24 +269,13 @@ proc misses {label} {
 }
 foreach pass {first second third} {
   repair_pass $pass
-  file rename -force build/fdg_top/7_eco_$pass.spef build/fdg_top/7_eco.spef
+  file rename -force build/fdg_top/7_eco_$pass.spef build/fdg_top/7_eco_repaired.spef
   if {![misses $pass]} break
 }
 file delete -force build/fdg_top/7_eco_clock.spef
 
-# fill and supplies as in routing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_legal_placement
-global_connect
-check_supply
-write_db build/fdg_top/7_eco.odb
-write_def build/fdg_top/7_eco.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} build/fdg_top/7_eco.v
-
-# extracted timing
-report_setup "func routed"
-report_hold "func routed"
-report_check_types -max_slew -max_capacitance -violators
-report_stage 7_eco
-unset_timing_derate
-report_hierarchy_skew 7_eco_clock [tile_insertion $::env(TILE_LIB_SS)]
+# The database keeps the repairs; the routing stage that follows routes it
+# again in a session of its own, since every detailed route after the first in
+# one session left the minimum-area patches out (15,087 M2 markers in
+# sign-off's routing check, with none reported by the router).
+write_db build/fdg_top/7_eco_repaired.odb

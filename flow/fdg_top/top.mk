@@ -63,9 +63,13 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call content,top_final,$(TOP_BACK) flow
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
-# hold in both modes and setup repaired on the final stage's extraction
-$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(call content,top_eco,$(TOP_BACK) flow/lib/eco.tcl flow/fdg_top/eco.tcl)
+# hold in both modes, setup and slew repaired in passes on the final stage's
+# extraction, then every net routed again in a session of its own
+$(TOP)/7_eco_repaired.odb: $(TOP)/6_final.odb $(call content,top_eco,$(TOP_BACK) flow/lib/eco.tcl flow/fdg_top/eco.tcl)
 	$(ROUTED_ENV) REPORT_DIR=$(TOP)/reports $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/fdg_top/eco.tcl > /dev/null || { tail -30 $(TOP)/logs/7_eco.log; exit 1; }
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco_repaired.odb $(call content,top_eco_route,$(TOP_BACK) flow/lib/eco.tcl flow/fdg_top/eco_route.tcl)
+	$(ROUTED_ENV) REPORT_DIR=$(TOP)/reports $(OPENROAD) -log $(TOP)/logs/7_eco_route.log flow/fdg_top/eco_route.tcl > /dev/null || { tail -30 $(TOP)/logs/7_eco_route.log; exit 1; }
 
 $(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef: $(TOP)/7_eco.odb ;
 
