@@ -150,9 +150,21 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
      - 0
      - 0 router, deck clean in 304 windows
      - 133,571 (macros and fill included)
-The records are 01_first_synthesis.rst to 11_clean_signoff.rst. The pictures
+   * - Top with the clock tree by data flow and the ECO in passes (runs/12)
+     - ``fdg_top``
+     - 9
+     - ECO on the routed database; sign-off stopped after routing, LVS and design failed
+     - +15.0 (flat +13.8)
+     - 0
+     - +9.4 (flat +2.7)
+     - 0
+     - 0 router, 21,083 in sign-off's routing check
+     - 132,443 (macros and fill included)
+
+The records are 01_first_synthesis.rst to 12_top_tree_eco.rst. The pictures
 fdg_tile_place.png, fdg_top_place.png and fdg_top_route.png are the flow's pictures (``make
 tile-picture``, ``make top-picture``, and ``build/fdg_top/7_eco.png`` from ``make top-eco``), reduced
-with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png is drawn at its size
-by ``make tile-route-picture``. fdg_top_congestion.png is ``make top-congestion-picture`` (runs/10),
+with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png, the routed tile
+with its cells coloured by unit, is drawn at its size by ``make tile-route-picture`` (runs/11's
+tile). fdg_top_congestion.png is ``make top-congestion-picture`` (runs/10),
 reduced in the same way.

@@ -23,16 +23,16 @@ fdg_top,bench_strobe_latency_cycles,8
 fdg_top,bench_strobe_latency_spread_cycles,0
 fdg_top,bench_workload_end_ns,5784
 fdg_top,bench_workload_start_ns,2971
-fdg_top,cell_area_um2,2885.44
-fdg_top,core_area_um2,147438
-fdg_top,die_area_um2,147902
+fdg_top,cell_area_um2,2818.46
+fdg_top,core_area_um2,146397
+fdg_top,die_area_um2,146859
 fdg_top,excepted_endpoints,776
 fdg_top,exceptions,20
-fdg_top,hold_slack_ns,-0.01891
+fdg_top,hold_slack_ns,0.009452
 fdg_top,max_delays_ns,12.1388
 fdg_top,period_ns,0.8888
-fdg_top,power_mw,453.522
-fdg_top,setup_slack_ns,0.003198
+fdg_top,power_mw,453.57
+fdg_top,setup_slack_ns,0.014914
 fdg_top,synth_cells,14618
 fdg_top,timed_endpoints,20676
-fdg_top,wire_length_um,394083
+fdg_top,wire_length_um,383259

@@ -65,7 +65,10 @@ sources="$tile_rtl $work/cells_traced.v $clock_gate_model $sram_model $work/fdg_
   $work/fdg_top.v tb/fdg_tb.sv tests/power_window.sv scripts/power_trace.cpp"
 binary=$work/obj/Vfdg_tb
 if ! [ -x $binary ] || ! md5sum $sources scripts/idle_power.sh | cmp -s - $work/model.md5; then
+  # A model folder left by another checkout holds dependencies on its paths, which
+  # stop the build, so the model is built from an empty folder.
   rm -f $work/model.md5
+  rm -rf $work/obj
   echo "idle-power: building the simulation model"
   start=$(date +%s)
   verilator --cc --exe --build --timing --trace-vcd --trace-underscore -j $threads -Wno-fatal -Wno-lint -Wno-style --x-initial unique \

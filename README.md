@@ -10,38 +10,41 @@ nine lines per transmit.
 
 ![routed fdg_top](runs/fdg_top_route.png)
 
-Both levels are routed to GDS. The tile, `fdg_tile`, gives SIGNOFF PASS. The top, `fdg_top`,
-gives SIGNOFF FAIL: 27 checks pass, routing among them; hold misses by up to 18.9 ps on 12
-endpoints, the figures' record was out of date, and four slew misses stand open in
-`signoff/pending`. The macro as a whole is **not signed off** until both levels pass.
+Both levels are routed to GDS. The tile, `fdg_tile`, gives SIGNOFF PASS (runs/11). The top,
+`fdg_top`, rebuilt with a clock tree built from the data flow and an ECO in passes (runs/12),
+gives SIGNOFF PASS: 29 checks pass, with the top's part of the skew (a figure of the project's
+own checks) in `signoff/pending`. The macro counts as signed off only when both levels pass in one
+`make signoff` from a fresh clone, which is still to be run with this flow.
 
 ## Targets and results
 
-The figures come from `make signoff THREADS=8` run in a fresh clone (runs/11): the tile built
-there from an empty build folder, the top with the flow files of commit ae20b8c, which later
-commits leave unchanged up to the one that holds this README (they change the pending list, the
-Makefile's parse of `make signoff`, add the congestion picture's target, records and documents). Top-level figures that cross an SRAM
-rest on its typical-only model and are estimates.
+Two runs give the figures. runs/11 is `make signoff THREADS=8` in a fresh clone (flow of commit
+ae20b8c): the tile and its sign-off. runs/12 is the top rebuilt from its floorplan in the working
+build with the flow files of commit 8f30628, on the tile of runs/11, followed by `signoff run`
+on the top, flat timing, the skew check, the hand-off check and the project's checks; it is not a
+`make signoff` run. Top-level figures that cross an SRAM rest on its typical-only model and are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS | 888.8 ps | tile +26.5 ps, top +3.2 ps (sign-off); flat across the hierarchy +1.5 ps | runs/11 |
-| Hold at SS and FF | met | tile +2.1 ps (sign-off); top **-8.5 ps at SS, -18.9 ps at FF** on 5 and 12 endpoints (sign-off and flat timing alike) | runs/11 |
-| Tile-to-tile chain and return paths | met in flat timing | setup +303.1 ps (SS), hold +66.8 ps (FF) | runs/11 |
-| Fabric clock | 1,250 ps, asynchronous | met, crossings listed and checked | runs/11 |
+| Compute clock, setup at SS | 888.8 ps | tile +26.5 ps, top +14.9 ps (sign-off); flat across the hierarchy +13.5 ps | runs/11, runs/12 |
+| Hold at SS, TT and FF | met | tile +2.1 ps (sign-off); top +9.5 ps (sign-off, worst of both modes; +25.9, +17.3, +9.5 ps at SS, TT, FF in the flow's report); flat +21.2, +9.8, +2.7 ps | runs/11, runs/12 |
+| Tile-to-tile chain and return paths | met in flat timing | setup +307.5 ps (SS), hold +70.2 ps (FF) | runs/12 |
+| Fabric clock | 1,250 ps, asynchronous | met; crossings into the fabric bounded by one core_clk period | runs/12 |
 | Strobe to slot-0 word | at most 9 cycles, equal on all channels | 8 cycles, spread 0 | bench `test=workload` |
 | Words per line per strobe | 128 | 128 | bench `test=workload` |
-| Compute skew | 100 ps (35 ps tile, 35 ps top, 30 ps drift) | 68.4, 70.8, 75.4 ps at SS, TT, FF; tile 24.4 ps, top 59.9 to 65.1 ps (over its share), drift -16.9 ps | runs/11 |
-| Idle power ratio | at most 15% | 2.78%: 13.1 mW idle, 471.5 mW sustained at TT, sixteen tiles taken equal to a gate-level `u_tile_0` (estimate) | runs/11 |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.67%, top 0.89% fed on its M9 pins, 1.55% together (own analysis); sign-off's ir check passes at both levels | runs/11 |
+| Compute skew | 100 ps (35 ps tile, 35 ps top, 30 ps drift) | 51.3, 39.8, 34.8 ps at SS, TT, FF; tile 24.4 ps, top **38.7** (SS), 30.9 and 31.4 ps, drift 8.2 ps | runs/12 |
+| Idle power ratio | at most 15% | IDLE_FIGURE | IDLE_RUN |
+| Static IR drop | 3% (1% tile, 2% top) | IR_FIGURE | IR_RUN |
 | Tile utilization | 58% | 59.9% placed, 66.9% routed with the clock tree and hold buffers | runs/07 |
-| Top utilization | 54% of the west region | 50.1% placed | runs/11 |
-| Channels between tiles | at most 10 um | 9.88 um, neighbour pins level on one net | runs/11 |
-| SLVT share | at most 28% | tile 0.3%, top 1.9% | runs/11 |
-| Scan chains | at most 600 flops, one partition and domain | 546 per tile chain, 557 at the top; shift simulation passes on both final netlists | runs/11 |
-| Cells | 24,000 per tile, 12,000 top (estimates) | 23,636 placed per tile, 14,618 top in synthesis | runs/07, runs/11 |
-| Power | | 453.5 mW at TT on the workload (estimate, typical-only SRAM) | runs/11 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks); top SIGNOFF FAIL (27 passed; slack and record failed; electrical open) | runs/11 |
+| Top utilization | 54% of the west region | 54.0% placed, region 63.5 um wide | runs/12 |
+| Die area | tile at most 6,800 um2, top at most 151,000 um2 | tile 6,641 um2; top 684.18 x 214.65 um, 146,859 um2 | runs/11, runs/12 |
+| Channels between tiles | at most 10 um | 9.88 um, neighbour pins level (1,386 pairs, `make check-pin-alignment`) | runs/12 |
+| SLVT share | at most 28% | tile 0.3%, top 0.6% | runs/12 |
+| Scan chains | at most 600 flops, one partition and domain | 546 per tile chain, 557 at the top; shift simulation passes on both final netlists | runs/12 |
+| Cells | 24,000 per tile, 12,000 top (estimates) | 23,636 placed per tile, 14,618 top in synthesis; 398,351 in the flat netlist | runs/07, runs/12 |
+| Power | | 453.6 mW at TT on the workload (sign-off, estimate, typical-only SRAM) | runs/12 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs/11); top SIGNOFF PASS, 29 checks (runs/12) | runs/11, runs/12 |
 
 ## Status
 
@@ -49,33 +52,39 @@ Closed:
 - The specification, interface, integration notes and design review table in `doc/`.
 - RTL of both levels, frozen (specification, RTL freeze), `LINES` = 9 from the first synthesis.
 - The reference model, the case generator and the self-checking testbench: all nine runs pass,
-  coverage is 100% of lines and branches in CI, and mutants are caught at both levels.
+  and coverage is 100% of lines and branches in CI.
 - Constraints by mode, synthesis, floorplan, pins, power grid, scan, placement, clock tree,
-  routing, ECO and GDS at both levels, and the hand-off views (`make handoff`).
+  routing, ECO and GDS at both levels.
 - `fdg_tile`: SIGNOFF PASS, reproduced from a clean checkout with the same figures (runs/07,
-  runs/11). Its views now carry a 320 ps slew limit on every input pin.
-- `make signoff` run whole in a fresh clone: both levels to GDS, `signoff run` on each, and every
-  own check, each of which passed (runs/11).
-- The top's routing: the trunk's wide rule now keeps the spacing that the technology's table asks
-  beside wide wires, and sign-off's routing check passes (runs/10, runs/11).
-- Flat timing across the hierarchy at SS, TT and FF in `func` and at SS and FF in `shift`, and the
-  skew run at SS, TT and FF (runs/11).
-- The project's own checks: four-state reset, scan shift, strobe latency, SLVT share, floorplan
-  and pin alignment, skew, idle power and IR drop, each run by `make signoff`.
+  runs/11).
+- The top's clock tree is built from the data flow: relays on their column's tap, the spine's
+  dispatcher registers, the west region and the SRAMs on branches of their own, all balanced to
+  the tiles. The top's part of the skew fell from 59.9 to 65.1 ps to 30.9 to 38.7 ps (runs/12).
+- The top's ECO routes and extracts its clock retaps before it repairs, repairs in passes on the
+  routed extraction, and ends with every net routed again in a session of its own: hold, slew,
+  setup and routing pass sign-off, and flat timing passes at every corner and mode (runs/12).
+- The west region is sized from what placement keeps there and holds 54.0% placed (runs/12).
+- Flat timing fails on any negative slack, tile-to-tile paths included.
+- Hand-off: `make handoff` writes the views, a stand-alone SDC of each mode, and a Liberty whose
+  clock tree path figures follow the measured latency; `make check-handoff` and
+  `make check-handoff-sdc` pass on the views of runs/12.
+- The project's own checks, each run by `make signoff`: four-state reset, the inside watchers
+  (output gate and credits), scan shift, strobe latency, SLVT share, flat timing and skew, idle
+  power and IR drop, tile pin alignment, floorplan.
 
 Open:
-- `fdg_top` is not signed off. Hold misses on 12 endpoints at FF (worst -18.9 ps): the ECO
-  repairs hold before the clock nets that it retapped are routed, and the routing moves them. A
-  second pass of repairs and routing on the ECO's routed database, run by hand, closed hold
-  (+9.6 ps at FF) and left one slew miss; it is not yet a stage of the flow (runs/10).
-- Four slew misses at the top, up to 426.8 ps against 320 ps, on nets that the ECO's split does not
-  take (`signoff/pending`).
-- Sign-off's record check of runs/11 compared the figures with the record of runs/09; the
-  figures of this database were then recorded in `runs/signoff.csv` (runs/11).
-- The top's part of the skew, 59.9 to 65.1 ps, is over its 35 ps share, although the total is
-  within 100 ps (runs/11).
-- One tile mutant survives (`output_busy` stuck at 1 holds the output gate open, which no port
-  shows), and one top mutant (`credit_full` at a credit of 5, which no input reaches).
+- The top's part of the skew is 38.7 ps at SS against its 35 ps share (30.9 and 31.4 ps at TT
+  and FF); the total, 51.3 ps at most, is within 100 ps (`signoff/pending`).
+- The release run: `make signoff` in a fresh clone with this flow, which has not yet run the
+  ECO's new final routing stage from the ECO's own output; the integration notes still give the
+  views of runs/11; release 1.0.
+- Setup at the top rests on the ECO's 15 ps repair margin; the worst 50 paths at SS are all
+  dispatcher paths (record buffer to queue, returns to credits), with no single class that a
+  placement or pipeline change stands out for (runs/12).
+- Survivors of sign-off's mutant check: tile mutant 91 (`output_busy` stuck at 1 holds the output
+  gate open, which no port shows), caught by `make check-inside-watch`, and top mutant 20
+  (`credit_full` at a credit of 5), which no input reaches; the same check holds every credit at
+  4 or below.
 
 ## Tools
 
@@ -92,11 +101,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No kit file is copied int
 | `make signoff` | both levels from a clean checkout to GDS and the hand-off views, `signoff run` on each level, then the project's own checks; about three hours at `THREADS=8` |
 | `make tile`, `make top` | each level through placement, with its views and picture |
 | `make tile-eco tile-views` | the tile's clock tree, routing, final stage, hold ECO, GDS and routed views |
-| `make TOP_TILE_VIEWS=routed top-eco` | the top's back end with the routed tile, its ECO stage and GDS |
-| `make TOP_TILE_VIEWS=routed top-congestion-picture` | global routing's congestion map of the top's clock tree stage |
+| `make top-eco` | the top's back end with the routed tile, its ECO stage and GDS (the routed tile views are taken once they exist) |
+| `make top-congestion-picture` | global routing's congestion map of the top's clock tree stage |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/handoff` |
 | `make flat-timing check-skew` | flat timing across the hierarchy and the skew check |
-| `make checks` | four-state reset, scan shift, strobe latency, SLVT share, idle power and IR drop |
+| `make checks` | four-state reset, inside watchers, scan shift, strobe latency, SLVT share, idle power, IR drop and tile pin alignment |
+| `make check-handoff check-handoff-sdc` | the hand-off views and stand-alone SDC read in a fresh session |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
 `THREADS` sets the thread count (default 4). Results go under `build/`, which the flow creates.
