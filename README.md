@@ -34,8 +34,8 @@ estimates.
 | Strobe to slot-0 word | at most 9 cycles, equal on all channels | 8 cycles, spread 0 | bench `test=workload` |
 | Words per line per strobe | 128 | 128 | bench `test=workload` |
 | Compute skew | 100 ps (35 ps tile, 35 ps top, 30 ps drift) | 51.3, 39.8, 34.8 ps at SS, TT, FF; tile 24.4 ps, top **38.7** (SS), 30.9 and 31.4 ps, drift 8.2 ps | runs/12 |
-| Idle power ratio | at most 15% | IDLE_FIGURE | IDLE_RUN |
-| Static IR drop | 3% (1% tile, 2% top) | IR_FIGURE | IR_RUN |
+| Idle power ratio | at most 15% | 2.79%: 13.2 mW idle, 471.5 mW sustained at TT, sixteen tiles taken equal to a gate-level `u_tile_0` (estimate) | runs/12 |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.67%, top 0.89% fed on its M9 pins, 1.56% together (own analysis); sign-off's ir check passes at both levels | runs/11, runs/12 |
 | Tile utilization | 58% | 59.9% placed, 66.9% routed with the clock tree and hold buffers | runs/07 |
 | Top utilization | 54% of the west region | 54.0% placed, region 63.5 um wide | runs/12 |
 | Die area | tile at most 6,800 um2, top at most 151,000 um2 | tile 6,641 um2; top 684.18 x 214.65 um, 146,859 um2 | runs/11, runs/12 |
