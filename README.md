@@ -20,7 +20,8 @@ own checks) in `signoff/pending`. The macro counts as signed off only when both 
 
 Two runs give the figures. runs/11 is `make signoff THREADS=8` in a fresh clone (flow of commit
 ae20b8c): the tile and its sign-off. runs/12 is the top rebuilt from its floorplan in the working
-build with the flow files of commit 8f30628, on the tile of runs/11, followed by `signoff run`
+build with the flow files of commit 8f30628 (later commits up to this README's change only the
+records, documents and the idle-power script's model folder), on the tile of runs/11, followed by `signoff run`
 on the top, flat timing, the skew check, the hand-off check and the project's checks; it is not a
 `make signoff` run. Top-level figures that cross an SRAM rest on its typical-only model and are
 estimates.
