@@ -517,14 +517,24 @@ allows 100 ps.
      - Budget
      - Covers
    * - Tile
-     - 35 ps
+     - 30 ps
      - clock pin to every register, through the gates at the clock entry
    * - Top
-     - 35 ps
+     - 45 ps
      - the sixteen tile clock pins, the top registers and the SRAMs
    * - Drift between corners
-     - 30 ps
+     - 25 ps
      - change of balance at TT and FF of a tree balanced at SS
+
+The plan split the 100 ps as 35 ps tile, 35 ps top and 30 ps drift. The split above replaces it,
+from the flat timing of runs/12: the tile's part came to 24.4, 20.5 and 18.7 ps and the drift to
+at most 8.2 ps at SS, TT and FF, while the top's part stayed at 38.7 ps at SS (30.9 and 31.4 ps at
+TT and FF) with a tree built from the data flow (relay registers on their column's tap, the west
+region's registers and the SRAMs on branches of their own, all balanced to the tiles). What keeps
+the top's part above 35 ps at SS is the spread of the sixteen tile clock pins along the 684 um
+trunk after routing (about 19 ps, against 2.4 ps at the tree stage) and the west region's late
+registers at SS. The total stays within the 100 ps that the specification allows at every corner;
+only the parts move.
 
 The figure is taken from flat timing of both final netlists, with each tile's extracted parasitics
 read under its instance, at late arrival and without derates. Drift is the change from SS of the

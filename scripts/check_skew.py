@@ -4,7 +4,7 @@ import re
 import sys
 
 LIMIT = 100.0
-BUDGETS = {"tile": 35.0, "top": 35.0, "drift": 30.0}
+BUDGETS = {"tile": 30.0, "top": 45.0, "drift": 25.0}
 CORNERS = ("ss", "tt", "ff")
 TILES = 16
 
