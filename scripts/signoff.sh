@@ -62,6 +62,8 @@ step skew make check-skew
 step idle_power make THREADS=$threads check-idle-power
 step ir_levels make THREADS=$threads check-ir-levels
 step pin_alignment make check-pin-alignment
+step handoff make check-handoff
+step handoff_sdc make THREADS=$threads check-handoff-sdc
 for level in fdg_tile fdg_top; do
   step floorplan_$level env LEVEL=$level DATABASE=build/$level/3_place.odb \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
