@@ -69,8 +69,9 @@ come from the first review. Rows S1 to S6 are cases 1 to 6 of the second review.
        variation lies on the trunk to the far tiles (about 420 ps of latency), giving 122 ps.
      - serious
      - Skew is the spread of arrival at one corner, with on-chip variation left to the timing
-       derates. The split is 35 ps tile, 35 ps top and 30 ps drift between corners.
-     - flat timing skew run (open, next milestone)
+       derates. The split is 35 ps tile, 35 ps top and 30 ps drift between corners; after the
+       measured runs it is 30 ps tile, 45 ps top and 25 ps drift (specification, Skew).
+     - flat timing skew check: 51.3 ps at most (runs/13)
    * - M1
      - The strobe latency was counted as seven cycles, leaving out the channel A alignment stage.
      - minor

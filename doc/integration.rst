@@ -2,11 +2,11 @@ Integration notes
 =================
 
 ``fdg_top`` is the receive focal-delay generator of the beamformer. It is delivered as one hard
-macro on ASAP7 of 689.04 by 214.65 um (runs/11). The beamformer slices abut it on the north and
+macro on ASAP7 of 684.18 by 214.65 um (runs/13). The beamformer slices abut it on the north and
 south edges, and the host and the clocks connect on the west edge. Its ports and their timing are
 given in the interface document (Focal-delay generator interface), and its design in the
-specification. Every figure below was read from the hand-off views of the build of runs/11, which
-is not signed off (its open misses are listed in runs/11).
+specification. Every figure below was read from the hand-off views and reports of runs/13, the
+release run: one ``make signoff`` in a fresh clone, in which both levels give SIGNOFF PASS.
 
 Views
 -----
@@ -53,20 +53,20 @@ with those of the project's own constraints on the routed database.
 Outline and floorplan
 ---------------------
 
-.. list-table:: Outline and floorplan (runs/11)
+.. list-table:: Outline and floorplan (runs/13)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
    * - outline
-     - 689.04 by 214.65 um, 147,902 um2 (goal 151,000 um2)
+     - 684.18 by 214.65 um, 146,859 um2 (goal 151,000 um2)
    * - tile
      - 68.31 by 97.224 um
    * - tile column pitch
      - 78.192 um, a channel of 9.882 um between tiles
    * - first tile column
-     - x = 68.4 um, west of it the SRAMs and the top's logic
+     - x = 63.504 um, west of it the SRAMs and the top's logic in a region 63.5 um wide
    * - row A (tiles 0 to 7, R0)
      - y = 112.32 um
    * - row B (tiles 8 to 15, MX)
@@ -74,7 +74,7 @@ Outline and floorplan
    * - spine between the rows
      - 9.96 um
    * - edge strips
-     - 5.106 um north, 5.136 um south, 4.986 um east
+     - 5.106 um north, 5.136 um south, 5.022 um east
 
 The LEF outline equals the top cell's extent and its die area shape (235/0) in the GDS.
 
@@ -84,8 +84,8 @@ Abutment and pins
 Channels 0 to 63 leave on the north edge and channels 64 to 127 on the south edge, on M5. Along
 each edge the channels run in order from west to east, eight above or below each tile column. The
 18 pins of channel ``c`` (17 bits of ``ch_delay`` and ``ch_valid[c]``) lie within 6.552 um from
-x = 75.072 + 78.192 j + 6.912 i um, where j is the tile column, (c mod 64) div 8, and i is c mod 8,
-so channel 0 and channel 64 start at 75.072 um and channels 63 and 127 end at 677.352 um. Each
+x = 70.176 + 78.192 j + 6.912 i um, where j is the tile column, (c mod 64) div 8, and i is c mod 8,
+so channel 0 and channel 64 start at 70.176 um and channels 63 and 127 end at 672.456 um. Each
 channel pin is 0.024 by 0.2 um and sits straight above or below the tile pin that drives it.
 ``ch_delay`` and ``ch_valid`` come straight from registers in the tiles, through port buffers in
 the edge strips.
@@ -93,23 +93,23 @@ the edge strips.
 Every other port is on the west edge, on M4, with pins of 0.084 by 0.024 um (``core_clk`` 0.4 um
 long).
 
-.. list-table:: West edge pins (runs/11)
+.. list-table:: West edge pins (runs/13)
    :header-rows: 1
    :widths: 50 50
 
    * - Ports
      - Height (um)
    * - ``scan_in``, ``scan_out``
-     - 0.72 to 213.84, in a band at each edge and one around the spine, by the tile edge that the
+     - 0.72 to 213.864, in a band at each edge and one around the spine, by the tile edge that the
        chain reaches
    * - ``strobe``, ``status_*``, ``core_rst_n``
-     - 76.56 to 77.328
+     - 76.56 to 77.352
    * - ``scan_en``
      - 101.712
    * - ``core_clk``
      - 107.328, at the spine
    * - ``pkt_valid``, ``pkt_data``, ``pkt_ready``, ``fabric_clk``, ``fabric_rst_n``
-     - 137.424 to 150.288
+     - 137.424 to 150.312
 
 The exact pin positions are those of the LEF. No signal pin is on M8 or M9.
 
@@ -134,7 +134,7 @@ Clocks and resets
 crossings between them are synchronised inside. ``core_clk`` enters at the spine, and the macro's
 tree reaches the tile clock pins and then every register inside the tiles and at the top.
 
-.. list-table:: Clock insertion (ps, runs/11)
+.. list-table:: Clock insertion (ps, runs/13)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -142,37 +142,40 @@ tree reaches the tile clock pins and then every register inside the tiles and at
      - SS
      - FF
    * - ``core_clk`` Liberty ``min_clock_tree_path``, rise and fall
-     - 475.7, 503.9
-     - 270.7, 277.3
+     - 495.8, 509.7
+     - 311.5, 324.0
    * - ``core_clk`` Liberty ``max_clock_tree_path``, rise and fall
-     - 321.8, 596.4
-     - 212.3, 226.0
+     - 560.3, 583.2
+     - 355.2, 375.7
    * - ``core_clk`` arrival at the top's registers (clock report), range and mean
-     - 502.4 to 564.8, 537.6
-     - 282.7 to 340.6, 313.4
+     - 523.4 to 558.3, 545.0
+     - 327.4 to 358.7, 346.8
    * - ``core_clk`` arrival at the tiles' flops (clock report)
-     - 510.5 to 565.4
-     - 318.0 to 355.6
+     - 512.6 to 568.5
+     - 321.0 to 359.2
+   * - ``core_clk`` arrival at the SRAM clock pins (clock report), mean
+     - 538.3
+     - 346.1
    * - ``fabric_clk`` Liberty ``min_clock_tree_path`` and ``max_clock_tree_path``, rise
-     - 102.3, 122.8
-     - 63.5, 78.3
+     - 105.0, 129.0
+     - 65.0, 82.5
    * - ``fabric_clk`` arrival at its registers (clock report), mean
-     - 135.7
-     - 80.5
+     - 141.3
+     - 83.7
 
-The port budgets are referred to the clock pin of the register nearest the mean arrival
-(``u_dispatcher.queue_b[1][24]_reg`` on ``core_clk`` and ``u_cdc_fifo.entry[9][48]_reg`` on
-``fabric_clk``), so they hold when the slices' registers are clocked that much after the macro's
-``core_clk`` pin. The chip therefore balances the slices' clock to the macro pin's arrival plus
-the mean register arrival, 537.6 ps at SS and 313.4 ps at FF, so that the 320 ps output budget on
-``ch_*`` and the 400 ps input budget on ``strobe`` hold at the slices.
+The Liberty figures are the earliest and latest arrival over every register and SRAM clock pin
+that the clock reaches, the tiles' own insertion included, without derates; they are written from
+the latency that the routed database gives, since ``write_timing_model`` writes only the network
+delay of the one sink that it picks.
 
-The Liberty models do not carry that figure. Their ``max_clock_tree_path`` rise on ``core_clk``
-lies below the ``min_clock_tree_path`` rise at both corners and near the arrival at the tile clock
-pins (312.0 to 330.1 ps at SS in the clock report). A chip that balances to the mean of the two
-Liberty figures (398.8 ps at SS, 241.5 ps at FF) misses the ``strobe`` hold budget by 44.2 ps at SS
-and 20.5 ps at FF in ``make check-handoff``, which fails on both points until the models are
-corrected.
+The port budgets are referred to the clock pin of one register near the mean arrival
+(``u_record_buffer.bank_write_data[13]_reg`` on ``core_clk`` and ``u_cdc_fifo.entry[14][17]_reg``
+on ``fabric_clk`` in the stand-alone constraints), so they hold when the slices' registers are
+clocked that much after the macro's clock pin. The chip therefore balances the slices' clock to
+the macro pin's arrival plus the macro's mean insertion: the mean of the Liberty's rise figures,
+528.1 ps at SS and 333.4 ps at FF, lies within 17 ps of the top registers' mean arrival. Balanced
+so, the models meet every port budget of the interface document at SS and FF (``make
+check-handoff``, runs/13; see Constraints).
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low and synchronised inside. Either may
 be asserted alone. Both clocks must run while a reset is asserted, and each reset must last at least
@@ -192,39 +195,52 @@ reference pins are registers of the netlist, so the constraints are used with ``
 ``fdg_top.spef``, and not with the Liberty model.
 
 ``make check-handoff-sdc`` gave the same worst setup and hold slack on all 2,839 ports as the
-project's constraints in both modes, with a largest difference of 0.000 ps.
+project's constraints in both modes, with a largest difference of 0.000 ps (runs/13).
 
-.. list-table:: Worst port slack in ``func`` over SS, TT and FF (ps, runs/11)
+.. list-table:: Worst port slack in ``func`` over SS, TT and FF (ps, runs/13)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Ports
-     - Setup
-     - Hold
+     - Setup, netlist
+     - Hold, netlist
+     - Hold, models at FF
    * - ``ch_delay``
-     - 352.4
-     - 83.2
+     - 349.2
+     - 50.2
+     - 66.4
    * - ``ch_valid``
-     - 360.4
-     - 92.5
+     - 357.5
+     - 59.4
+     - 76.1
    * - ``status_*``
-     - 340.0
-     - 70.9
+     - 333.9
+     - 63.3
+     - 87.4
    * - ``strobe``
-     - 243.9
-     - 2.1
-   * - ``pkt_valid``
-     - 217.2
-     - 35.5
-   * - ``pkt_data``
-     - 388.9
-     - 9.4
+     - 206.9
+     - 15.7
+     - 51.4
+   * - ``pkt_valid``, ``pkt_data``
+     - 234.8, 363.8
+     - 22.2, 10.5
+     - 14.3
    * - ``pkt_ready``
-     - 323.6
-     - 87.3
+     - 327.8
+     - 84.5
+     - 108.0
    * - ``scan_in``, ``scan_out`` (hold only in ``func``)
      -
-     - 15.1, 51.1
+     - 13.3, 49.9
+     -
+
+The netlist columns are the routed netlist with its parasitics, the tile views and the constraints,
+with the 5% derates and the uncertainties. The last column is ``make check-handoff`` on the
+Liberty models at FF with the chip's clocks at the mean insertion. The models give hold 3.8 to
+35.7 ps better than the netlist (``strobe`` the most): each arc carries one late figure of its
+corner (see What the views leave out), and the chip's clock stands at the mean insertion rather
+than at one register. The chip signs hold at these ports off on the netlist, the parasitics and
+the stand-alone constraints, or keeps that margin.
 
 Scan
 ----
@@ -233,7 +249,7 @@ The macro has full scan with 230 chains on ``scan_in`` and ``scan_out`` and one 
 chain crosses a clock domain, so the macro contains no lockup latch, and the chip adds one where it
 joins a macro chain to a chain on another clock.
 
-.. list-table:: Scan chains (runs/11)
+.. list-table:: Scan chains (runs/13)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -276,22 +292,26 @@ Power
 -----
 
 The supplies are brought out as the M8 and M9 mesh, to which the chip's grid connects. ``VDD`` and
-``VSS`` each have vertical M9 stripes of 1.6 um at a 6.4 um pitch over the full height (107 for
-``VDD``, 108 for ``VSS``) and horizontal M8 stripes of 1.6 um at a 6.4 um pitch (33 and 34). Inside,
-the mesh reaches the tiles' M6 straps through short M7 straps.
+``VSS`` each have vertical M9 stripes of 1.6 um at a 6.4 um pitch over the full height (107 each)
+and horizontal M8 stripes of 1.6 um at a 6.4 um pitch (33 for ``VDD`` and 34 for ``VSS``).
+Inside, the mesh reaches the tiles' M6 straps through short M7 straps.
 
-The macro's static IR drop is analysed with an ideal supply at every M9 stripe. In runs/11 it was
-0.885% of 0.7 V at the top and 0.669% in the tiles, 1.554% together, within the 3% budget (2% at
-the top and 1% in the tiles), at 487.5 mW. The chip's drop down to the M9 pins is outside that
-budget, so the chip's grid must reach every M9 stripe. Each SRAM is taken as 2 mW, 16 mW for the
-eight, in the west region of the macro.
+The macro's static IR drop is analysed with an ideal supply at every M9 stripe. In runs/13 it was
+0.890% of 0.7 V at the top and 0.669% in the tiles, 1.559% together, within the 3% budget (2% at
+the top and 1% in the tiles). The chip's drop down to the M9 pins is outside that budget, so the
+chip's grid must reach every M9 stripe. Each SRAM is taken as 2 mW, 16 mW for the eight, in the
+west region of the macro.
 
 What the views leave out
 ------------------------
 
 - The Liberty models cover ``func`` only, carry no power data and no paths inside the macro (the
-  crossings and the internal hold paths). They are written with the ``func``
-  constraints loaded, their 5% derates included. The ``area`` attribute is the cells' area (75,218 um2), not the outline.
+  crossings and the internal hold paths). They are written with the ``func`` constraints loaded,
+  their 5% derates included. The ``area`` attribute is the cells' area (75,152 um2), not the
+  outline.
+- Each timing arc of a model carries the late figure of its corner only: the clock-to-output arcs
+  give the latest output change, and the setup and hold arcs of the inputs the latest capture
+  clock. Hold read on the models is optimistic by up to 35.7 ps (see Constraints).
 - The LEF carries no antenna data.
 - The SPEF holds the top's nets only. Flat timing reads ``fdg_tile.spef`` under each instance
   ``u_tile_0`` to ``u_tile_15``.

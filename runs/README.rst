@@ -160,11 +160,21 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
      - 0
      - 0 router, 21,083 in sign-off's routing check
      - 132,443 (macros and fill included)
+   * - ``make signoff`` in a fresh clone, the release run (runs/13)
+     - ``fdg_tile`` and ``fdg_top``
+     - 9
+     - both levels, full sign-off: SIGNOFF PASS at both, record check passing
+     - tile +26.5, top +14.9 (flat +13.5)
+     - 0
+     - tile +2.1, top +9.5 (flat +2.7)
+     - 0
+     - 0 router; sign-off's drc passes in 36 (tile) and 304 (top) windows
+     - 132,443 (macros and fill included)
 
-The records are 01_first_synthesis.rst to 12_top_tree_eco.rst. The pictures
+The records are 01_first_synthesis.rst to 13_release_signoff.rst. The pictures
 fdg_tile_place.png, fdg_top_place.png and fdg_top_route.png are the flow's pictures (``make
 tile-picture``, ``make top-picture``, and ``build/fdg_top/7_eco.png`` from ``make top-eco``), reduced
 with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png, the routed tile
-with its cells coloured by unit, is drawn at its size by ``make tile-route-picture`` (runs/11's
-tile). fdg_top_congestion.png is ``make top-congestion-picture`` (runs/10),
+with its cells coloured by unit, is drawn at its size by ``make tile-route-picture``. The
+route pictures of both levels are from runs/13. fdg_top_congestion.png is ``make top-congestion-picture`` (runs/10),
 reduced in the same way.

@@ -1,0 +1,125 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``fdg_top``, the receive focal-delay generator of the 128-channel beamformer, as one
+hard macro on ASAP7 at 888.8 ps (1.125 GHz). Its figures come from one ``make signoff THREADS=8``
+in a fresh clone of commit a332b3e with an empty build folder (runs/13): ``fdg_tile`` and
+``fdg_top`` each give SIGNOFF PASS, and every check of the project's own passes. The signed-off
+databases, the views and the figures below are those of that run.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views to ``build/handoff`` from the repaired and routed databases of
+both levels. The integration notes (Integration notes, Views) describe each view and what it
+leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Contents
+   * - ``fdg_top.gds``
+     - layout with the sixteen tiles and the kit's standard cells; the eight SRAMs are placements
+       of an empty ``fakeram_256x64`` cell that the chip merges
+   * - ``fdg_top.lef``
+     - abstract: outline 684.18 by 214.65 um, signal pins on M4 (west) and M5 (north and south),
+       obstructions on M1 to M7, ``VDD`` and ``VSS`` pins on M8 and M9
+   * - ``fdg_top_ss.lib``, ``fdg_top_tt.lib``, ``fdg_top_ff.lib``
+     - timing models in ``func``, one written per session and corner, with supply pins and the
+       measured ``core_clk`` insertion as clock tree path figures
+   * - ``fdg_top.v``, ``fdg_top.spef``
+     - gate-level netlist with the scan chains, and the top's extracted parasitics
+   * - ``fdg_top.func.sdc``, ``fdg_top.shift.sdc``
+     - constraints of each mode that need no other file
+   * - ``fdg_tile.lef``, ``fdg_tile_{ss,tt,ff}.lib``, ``fdg_tile.v``, ``fdg_tile.spef``,
+       ``fdg_tile.gds``
+     - the tile's abstract, models, netlist, parasitics and layout, as the flat timing uses them
+
+``make check-handoff`` reads the LEF, the Liberty models at SS and FF and the GDS in a fresh
+session, as the chip would, and checks the pins against the interface document, the outline
+against the GDS and the die area goal, and reports the clock insertion and the port timing.
+``make check-handoff-sdc`` loads the stand-alone constraints with the netlist, the parasitics and
+the tile models in a fresh OpenSTA session and compares every port's slack with the project's
+constraints. Both pass in runs/13.
+
+Figures
+-------
+
+.. list-table:: Figures of runs/13
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Sign-off
+     - ``fdg_tile`` SIGNOFF PASS, 28 checks; ``fdg_top`` SIGNOFF PASS, 30 checks; record check
+       passing at both
+   * - Setup at SS, 888.8 ps
+     - tile +26.5 ps, top +14.9 ps; flat across the hierarchy +13.5 ps
+   * - Hold at SS, TT and FF, both modes
+     - tile +2.1 ps, top +9.5 ps; flat +21.2, +9.8 and +2.7 ps
+   * - Tile-to-tile paths, flat
+     - setup +307.5 ps at SS, hold +70.2 ps at FF
+   * - ``core_clk`` skew, flat
+     - 51.3, 39.8 and 34.8 ps at SS, TT and FF (100 ps allowed)
+   * - Outline
+     - 684.18 by 214.65 um, 146,859 um2 (goal 151,000); tile 68.31 by 97.224 um, 6,641 um2
+   * - Strobe latency
+     - 8 cycles on every channel (at most 9)
+   * - Power at TT on the workload
+     - 453.6 mW (estimate, typical-only SRAM model)
+   * - Idle power ratio
+     - 2.79% (estimate; at most 15%)
+   * - Static IR drop
+     - tile 0.669%, top 0.890%, 1.559% together (3% allowed), own analysis with an ideal supply at every M9 stripe
+   * - ``core_clk`` insertion, Liberty min to max rise
+     - 495.8 to 560.3 ps at SS, 311.5 to 355.2 ps at FF
+
+Known limitations
+-----------------
+
+- The kit's ``fakeram_256x64`` has one typical timing view (0.7 V, 25 C), an abstract and no
+  layout. Timing through an SRAM pin is taken from that view at every corner with a 10% cell delay
+  derate on the SRAM, and the IR analysis takes 2 mW for each SRAM. Every figure that crosses an
+  SRAM is an estimate; the chip must time the SRAM's own views at SS and FF once it has them.
+- The idle power ratio is an estimate: the sixteen tiles are taken equal to one gate-level tile
+  (``u_tile_0``), the activity comes from a simulation without cell delays, and the SRAMs are left
+  out.
+- The Liberty models carry the late clock-to-output and the late setup and hold figures of each
+  corner only (``write_timing_model`` writes one arc per pin). Hold read at the chip from the
+  models is therefore optimistic: the worst hold slack on the ports read on the models is
+  3.8 to 35.7 ps better than on the netlist with the stand-alone constraints (``make check-handoff`` against
+  ``make check-handoff-sdc``, runs/13). Sign hold off at the chip on the netlist, the parasitics
+  and the stand-alone constraints, or allow that margin.
+- The models cover ``func`` only and carry no power data; the LEF carries no antenna data.
+- The kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and
+  extracts no device. DRC markers in the rules that the kit's stock blocks break too are not judged.
+- The kit's sequential Liberty stops gated clocks under the ``shift`` case analysis; the project
+  times ``shift`` with copies of the kit's libraries without that condition, and the chip must do
+  the same.
+- Two of sign-off's mutants survive its own check: tile mutant 91 (``output_busy`` stuck at 1,
+  which holds the output stage's clock gate open and shows at no port) is caught by
+  ``make check-inside-watch``, which watches the gate's enable; top mutant 20 (``credit_full`` at
+  a credit of 5) changes nothing that an input can reach, and the same check holds every credit at
+  4 or below in every bench run.
+- The locked limits set the cell counts at 48,000 for the tile and 24,000 for the top, twice the
+  plan's estimates; neither level comes near them.
+- Nothing stands in ``signoff/pending``.
+
+Rebuilding
+----------
+
+From a checkout, with the tools that the README names installed::
+
+    make signoff THREADS=8
+
+builds both levels from RTL to GDS, the ECO stages and the hand-off views, runs ``signoff`` on
+each level and then every check of the project's own, and ends with the count of passed and
+failed steps. It took 4 hours 36 minutes at eight threads in runs/13. Results go under ``build/``; each
+stage's database is kept, and a stage is built again when the content of its inputs changes.
+``make ci`` is the shorter test command that CI runs.
