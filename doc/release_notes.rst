@@ -76,7 +76,8 @@ Figures
    * - Idle power ratio
      - 2.79% (estimate; at most 15%)
    * - Static IR drop
-     - tile 0.669%, top 0.890%, 1.559% together (3% allowed), own analysis with an ideal supply at every M9 stripe
+     - tile 0.669%, top 0.890%, 1.559% together (3% allowed), own analysis with an ideal supply
+       at every M9 stripe
    * - ``core_clk`` insertion, Liberty min to max rise
      - 495.8 to 560.3 ps at SS, 311.5 to 355.2 ps at FF
 
@@ -92,23 +93,28 @@ Known limitations
   out.
 - The Liberty models carry the late clock-to-output and the late setup and hold figures of each
   corner only (``write_timing_model`` writes one arc per pin). Hold read at the chip from the
-  models is therefore optimistic: the worst hold slack on the ports read on the models is
-  3.8 to 35.7 ps better than on the netlist with the stand-alone constraints (``make check-handoff`` against
-  ``make check-handoff-sdc``, runs/13). Sign hold off at the chip on the netlist, the parasitics
-  and the stand-alone constraints, or allow that margin.
+  models is therefore optimistic: the worst hold slack of each port group read on the models
+  (``make check-handoff``) is 3.8 to 35.7 ps better than on the netlist with the stand-alone
+  constraints (``make check-handoff-sdc``, runs/13). Sign hold off at the chip on the netlist,
+  the parasitics and the stand-alone constraints, or allow that margin.
 - The models cover ``func`` only and carry no power data; the LEF carries no antenna data.
 - The kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and
   extracts no device. DRC markers in the rules that the kit's stock blocks break too are not judged.
 - The kit's sequential Liberty stops gated clocks under the ``shift`` case analysis; the project
   times ``shift`` with copies of the kit's libraries without that condition, and the chip must do
   the same.
-- Two of sign-off's mutants survive its own check: tile mutant 91 (``output_busy`` stuck at 1,
+- Two mutants survive sign-off's mutant check: tile mutant 91 (``output_busy`` stuck at 1,
   which holds the output stage's clock gate open and shows at no port) is caught by
   ``make check-inside-watch``, which watches the gate's enable; top mutant 20 (``credit_full`` at
   a credit of 5) changes nothing that an input can reach, and the same check holds every credit at
-  4 or below in every bench run.
+  4 or below in each of its runs.
 - The locked limits set the cell counts at 48,000 for the tile and 24,000 for the top, twice the
   plan's estimates; neither level comes near them.
+- The skew budget's split between tile, top and drift was revised on the measured figures to
+  30, 45 and 25 ps (specification, Skew); the total of 100 ps is unchanged and met with 48.7 ps to
+  spare at SS.
+- Setup at the top rests on the ECO's 15 ps repair margin (+14.9 ps at SS); its worst paths are
+  the dispatcher's (runs/12, runs/13).
 - Nothing stands in ``signoff/pending``.
 
 Rebuilding
@@ -120,6 +126,7 @@ From a checkout, with the tools that the README names installed::
 
 builds both levels from RTL to GDS, the ECO stages and the hand-off views, runs ``signoff`` on
 each level and then every check of the project's own, and ends with the count of passed and
-failed steps. It took 4 hours 36 minutes at eight threads in runs/13. Results go under ``build/``; each
-stage's database is kept, and a stage is built again when the content of its inputs changes.
+failed steps. It took 4 hours 36 minutes at eight threads in runs/13. Results go under
+``build/``; each stage's database is kept, and a stage is built again when the content of its
+inputs changes.
 ``make ci`` is the shorter test command that CI runs.
