@@ -121,6 +121,21 @@ Hand-off
 the stand-alone constraints and the project's; the worst port slacks are in the integration
 notes (Constraints).
 
+The two hand-off checks were each run once on a bad copy of the views (``CHECKED_VIEWS`` naming
+a copy under ``/tmp``) and failed with exit status 2; the same targets on the views of this run
+were then run again and passed:
+
+- ``make check-handoff`` with ``ch_delay[0]``'s pin moved in the LEF to the west edge
+  (``RECT 0 120 0.2 120.024``)::
+
+      FAIL ch_delay[0]: at 0.000 120.000 on edge west, the interface gives north
+
+- ``make check-handoff-sdc`` with ``ch_delay[0]``'s output delay raised from 320 to 330 ps in the
+  stand-alone ``func`` constraints::
+
+      ch_delay[0]: setup slack 358.296 ps, 368.296 ps with the project's constraints
+      func: 2839 ports, largest slack difference 10.000 ps
+
 What was not run
 ----------------
 
