@@ -87,10 +87,10 @@ $(TILE)/3_place.png: $(TILE)/3_place.odb flow/lib/write_def.tcl flow/lib/picture
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(call content,tile_cts,$(FLOW_LIB) flow/lib/clock.tcl flow/fdg_tile/cts.tcl $(TILE_SDC))
 	REPORT_DIR=$(TILE)/reports $(OPENROAD) -log $(TILE)/logs/4_cts.log flow/fdg_tile/cts.tcl > /dev/null || { tail -30 $(TILE)/logs/4_cts.log; exit 1; }
 
-$(TILE)/5_route.odb: $(TILE)/4_cts.odb $(call content,tile_route,$(FLOW_LIB) flow/fdg_tile/route.tcl $(TILE_SDC))
+$(TILE)/5_route.odb: $(TILE)/4_cts.odb $(call content,tile_route,$(FLOW_LIB) flow/lib/route.tcl flow/fdg_tile/route.tcl $(TILE_SDC))
 	REPORT_DIR=$(TILE)/reports $(OPENROAD) -log $(TILE)/logs/5_route.log flow/fdg_tile/route.tcl > /dev/null || { tail -30 $(TILE)/logs/5_route.log; exit 1; }
 
-$(TILE)/6_final.odb: $(TILE)/5_route.odb $(call content,tile_final,$(FLOW_LIB) flow/lib/clock.tcl flow/fdg_tile/final.tcl $(TILE_SDC))
+$(TILE)/6_final.odb: $(TILE)/5_route.odb $(call content,tile_final,$(FLOW_LIB) flow/lib/clock.tcl flow/lib/route.tcl flow/fdg_tile/final.tcl $(TILE_SDC))
 	REPORT_DIR=$(TILE)/reports $(OPENROAD) -log $(TILE)/logs/6_final.log flow/fdg_tile/final.tcl > /dev/null || { tail -30 $(TILE)/logs/6_final.log; exit 1; }
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
@@ -108,7 +108,7 @@ $(TILE)/%.gds: $(TILE)/%.def
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/$*_gds.log 2>&1 || { tail -30 $(TILE)/logs/$*_gds.log; exit 1; }
 
 # hold ECO on the routed tile, repaired on the final stage's extraction
-$(TILE)/7_eco.odb: $(TILE)/6_final.odb $(call content,tile_eco,$(FLOW_LIB) flow/lib/clock.tcl flow/fdg_tile/eco.tcl $(TILE_SDC))
+$(TILE)/7_eco.odb: $(TILE)/6_final.odb $(call content,tile_eco,$(FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/route.tcl flow/fdg_tile/eco.tcl $(TILE_SDC))
 	REPORT_DIR=$(TILE)/reports $(OPENROAD) -log $(TILE)/logs/7_eco.log flow/fdg_tile/eco.tcl > /dev/null || { tail -30 $(TILE)/logs/7_eco.log; exit 1; }
 
 $(TILE)/7_eco.def $(TILE)/7_eco.v $(TILE)/7_eco.spef: $(TILE)/7_eco.odb ;

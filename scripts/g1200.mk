@@ -8,7 +8,7 @@ G1200_TILE := $(G1200)/fdg_tile
 G1200_TOP := $(G1200)/fdg_top
 G1200_TILE_SDC := constraints/g1200/fdg_tile.func.sdc constraints/g1200/fdg_tile.shift.sdc
 G1200_TOP_SDC := constraints/g1200/fdg_top.func.sdc constraints/g1200/fdg_top.shift.sdc
-GRADE_LIB := $(FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/grade.tcl
+GRADE_LIB := $(FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/grade.tcl flow/lib/route.tcl
 
 # setup margins at SS of the repairs; the top's also covers flat timing,
 # which read 1.4 ps below the top alone in release 1.0

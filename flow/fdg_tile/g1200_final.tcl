@@ -10,17 +10,8 @@ design_settings
 set ::clock_tree_built 1
 
 # fill and decap as in routing
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_legal_placement
-global_connect
-check_supply
-write_final_views $out/7_eco [concat $fillers TAPCELL_ASAP7_75t_L]
+fill_rows [filler_masters]
+write_final_views $out/7_eco [concat [filler_masters] TAPCELL_ASAP7_75t_L]
 
 read_constraints constraints/g1200/fdg_tile.shift.sdc
 report_hold "g1200 routed shift"

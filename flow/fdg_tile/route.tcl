@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/route.tcl
 read_db build/fdg_tile/4_cts.odb
 design_settings
 set ::clock_tree_built 1
@@ -35,25 +36,10 @@ write_db build/fdg_tile/5_global_route.odb
 check_antennas -report_file $::env(REPORT_DIR)/5_antennas.rpt
 
 # detailed route
-detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-if {$violations > 0} {
-  write_db build/fdg_tile/5_route_failed.odb
-  error "detailed routing left $violations violations, see $::env(REPORT_DIR)/5_route_drc.rpt"
-}
+route_detail route $::env(REPORT_DIR)/5_route_drc.rpt build/fdg_tile/5_route_failed.odb
 
 # filler in every row gap, of each flavour, since a gap beside an SLVT
 # cell takes SLVT filler
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_legal_placement
-global_connect
-check_supply
+fill_rows [filler_masters]
 
 write_db build/fdg_tile/5_route.odb

@@ -47,9 +47,10 @@ proc pad_hold_endpoints {} {
 }
 
 # legalize with every unchanged cell locked, so that only new and resized
-# cells move. The new cells keep a site clear on each side, which leaves the
-# router room to reach the pins of the cells beside them.
-proc legalize_changed {masters} {
+# cells move. With padding (the default), the new cells keep a site clear on
+# each side, which leaves the router room to reach the pins of the cells
+# beside them.
+proc legalize_changed {masters {padding 1}} {
   set locked {}
   set added 0
   set resized 0
@@ -71,7 +72,7 @@ proc legalize_changed {masters} {
     }
   }
   puts "eco: $added cells added, $resized resized"
-  if {[llength $new]} {
+  if {$padding && [llength $new]} {
     set_placement_padding -instances [get_cells $new] -left 1 -right 1
   }
   detailed_placement

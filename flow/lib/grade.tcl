@@ -1,5 +1,6 @@
 # procs of the fast grade's timing ECO on a routed database (both levels);
-# sourced after flow/lib/eco.tcl
+# sourced after flow/lib/eco.tcl; brings the routing stages' procs with it
+source [file join [file dirname [info script]] route.tcl]
 
 # Setup endpoints under a slack (ps) at one corner, sorted into classes by
 # startpoint and endpoint with bit indices folded, worst class first. Prints
@@ -296,18 +297,4 @@ proc read_routed_def {def} {
   read_def $def
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-}
-
-# views of an ECO's final database: database, DEF, netlist without physical
-# cells, and the extraction read back at each corner
-proc write_final_views {prefix physical_masters} {
-  write_db $prefix.odb
-  write_def $prefix.def
-  write_verilog -remove_cells $physical_masters $prefix.v
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $prefix.spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $prefix.spef
-  }
 }
