@@ -150,4 +150,5 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/inside_watch.mk
+include scripts/fifo.mk
 include scripts/g1200.mk

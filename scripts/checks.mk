@@ -2,7 +2,7 @@
 
 .PHONY: checks check-reset-x check-scan check-latency check-slvt check-idle-power check-ir-levels check-pin-alignment
 
-checks: check-reset-x check-inside-watch check-scan check-latency check-slvt check-idle-power check-ir-levels check-pin-alignment
+checks: check-reset-x check-inside-watch check-fifo check-scan check-latency check-slvt check-idle-power check-ir-levels check-pin-alignment
 
 # report files of the checks below, kept under runs/checks with each sign-off
 CHECKS_DIR ?= build/checks

@@ -37,7 +37,7 @@ signoff_step() {
   [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log"
 }
 
-for tool in signoff openroad yosys verilator make python3; do
+for tool in signoff openroad yosys verilator iverilog make python3; do
   command -v $tool > /dev/null || { echo "FAIL  tools: $tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
@@ -45,6 +45,7 @@ step bench_top signoff_step $out/bench_top.signoff signoff/fdg_top.toml --only l
 step bench_tile signoff_step $out/bench_tile.signoff signoff/fdg_tile.toml --only lock,design,bench -j $threads --out build/signoff/ci_tile
 
 step fast_grade_sources make check-fast-grade-sources
+step fifo make check-fifo
 step bench_top_g1200 signoff_step $out/bench_top_g1200.signoff signoff/fdg_top_g1200.toml --only lock,design,bench -j $threads --out build/signoff/ci_top_g1200
 
 step tile_place make THREADS=$threads tile-place tile-abstract

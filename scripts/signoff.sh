@@ -72,6 +72,7 @@ standard_checks() {
   step top_signoff signoff_pass $out/top.signoff signoff/fdg_top.toml -j $side
   step reset_x make check-reset-x
   step inside_watch make THREADS=$side check-inside-watch
+  step fifo make check-fifo
   step scan make THREADS=$side check-scan
   step latency make check-latency LOG=build/signoff/fdg_top/bench/run.test=workload.log
   step slvt make check-slvt
