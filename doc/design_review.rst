@@ -169,7 +169,7 @@ come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1
        its estimate stands (+19.97 ps at the repair and after routing). Scan flops swap by
        script. The register between the buffer's landing register and the decode stage was not
        needed, since that class closed at +49.9 ps after the swaps.
-     - runs/14 (trial, top ECO)
+     - runs/14 (trial, top ECO); runs/15 (release run)
    * - G2
      - "Clock tree cells are not touched" kept the cells but not the wires: the top's reroute
        routed the clock nets again, and the frozen check compares cells and sinks only.
@@ -178,7 +178,7 @@ come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1
        ``scripts/check_held_wires.py`` fails on any held net whose wiring differs from the
        standard grade's. Clock arrivals agree within 0.2 ps; the trial's full reroute moved them
        by 2 to 3.5 ps.
-     - runs/14 (held-wiring check, clock report)
+     - runs/14 (held-wiring check, clock report); runs/15 (held-wiring check in the release run)
    * - G3
      - A ``core_clk`` entry of 0.8333 ns in the fast configuration would never bind, since the
        locked 0.8888 ns entry matches first, so an 888.8 ps SDC would pass.
@@ -186,7 +186,7 @@ come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1
      - The fast grade's design description sets ``core_clk`` to 0.8333 ns, so the bench runs at
        it, and its configurations have a goal on ``period_ns`` of at most 0.8333.
        ``signoff/fdg_top_g1200.toml`` passes the lock check.
-     - runs/14 (lock, bench and goals of ``fdg_tile_g1200`` and ``fdg_top_g1200``)
+     - runs/14, runs/15 (lock, bench and goals of ``fdg_tile_g1200`` and ``fdg_top_g1200``)
    * - G4
      - A second relay stage on the strobe path makes the latency 9 cycles, and the locked bench
        checks exactly 8.
@@ -194,4 +194,4 @@ come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1
      - The fast grade keeps one relay stage and 8 cycles. The relay hop read +203.9 ps at 833.3 ps
        in flat timing of the standard databases, and flat timing reports the strobe path's hops
        in every run.
-     - runs/14 (flat timing, strobe hops)
+     - runs/14, runs/15 (flat timing, strobe hops)

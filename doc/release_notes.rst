@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the fast grade of ``fdg_top``, with ``core_clk`` at 833.3 ps (1.2 GHz) at SS,
 0.63 V and 100 C, beside the standard grade of release 1.0. Both grades are the same macro: the
@@ -10,11 +10,12 @@ same RTL, outline, pins, floorplan, power grid and clock wiring, and the same cy
 the ports (specification, Grades). The fast grade is a timing ECO on the release 1.0 databases,
 whose netlists and routed DEF stay byte for byte those of runs/13.
 
-The fast grade has been built and checked in the working build (runs/14): ``fdg_tile_g1200``
-gives SIGNOFF PASS with the record check passing, ``fdg_top_g1200`` gives SIGNOFF PASS with the record check passing, and
-flat timing at 833.3 ps, skew, latency, SLVT share, idle power, IR drop, pin alignment, the
-layout checks and the hand-off checks pass. One ``make signoff`` that builds and signs off both
-grades in a fresh clone has not been run, so release 1.1 is not yet released.
+Both grades are built and signed off by one ``make signoff THREADS=8`` in a fresh clone of commit
+ef4b1b5 (runs/15, 5 h 20 min): ``fdg_tile``, ``fdg_top``, ``fdg_tile_g1200`` and ``fdg_top_g1200`` give
+SIGNOFF PASS with the record check passing, and flat timing, skew, latency, SLVT share, idle
+power, IR drop, pin alignment, the floorplan and layout checks and the hand-off checks pass at
+both grades. The standard grade's netlists, routed DEF and tile views in that run are byte for
+byte those of runs/13, and the fast grade's those of runs/14.
 
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -26,7 +27,7 @@ grade's LEF is the same in outline and pins. Both grades now carry early timing 
 and ``make check-handoff`` compares each port group's setup on the late models and hold on the
 early models with the netlist under the stand-alone constraints.
 
-.. list-table:: Fast grade, figures of runs/14 (working build)
+.. list-table:: Fast grade, figures of runs/15
    :header-rows: 1
    :widths: 40 60
 
@@ -52,11 +53,17 @@ early models with the netlist under the stand-alone constraints.
 Limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The fast grade's figures come from the working build, not from one ``make signoff`` in a fresh
-  clone.
 - Setup at the fast grade's top rests on the ECO's 20 ps repair margin, reached by swaps to SLVT
-  alone on the dispatcher's paths (returns to credits, +19.97 ps). The resizer step of the ECO,
-  which sizes where swaps leave a miss, did not run at either level and is not exercised.
+  alone on the dispatcher's paths (returns to credits, +19.97 ps at the repair, +20.0 ps in
+  sign-off).
+- The ECO's resizer step, meant to size where the swaps leave a path under the margin, had nothing
+  to do at either level. Given work on the tile (a 40 ps margin, in a scratch build), it stopped
+  OpenROAD with a segmentation fault in each of the three forms tried (runs/15), so a fast grade
+  that needs more than the swaps needs another sizing method.
+- At the fast grade, sign-off's mutant check of the top leaves mutant 23 alive (entry 0's line-end
+  select in an engine's coefficient FIFO inverted), which the standard grade's run kills. The
+  locked bench is unchanged; ``make check-fifo``, a unit bench of the FIFO against a reference
+  queue, kills it and runs in ``make checks`` and CI from commit 5eb8ff0, after the release run.
 - The standard grade's late models were written again with the early ones, from the same
   databases, and their clock insertion figures moved by 4 to 7 ps at SS from runs/13
   (integration notes, Clocks and resets).
@@ -71,9 +78,9 @@ Rebuilding both grades
 
 ``make signoff THREADS=8`` builds the standard grade, then the fast grade from its databases, signs
 off ``fdg_tile``, ``fdg_top``, ``fdg_tile_g1200`` and ``fdg_top_g1200``, and runs every check of
-each grade. The fast grade alone, from the standard grade's routed databases, is ``make
-g1200-tile g1200-top``; in runs/14 its ECO took under 4 minutes for the tile and under 10 minutes
-for the top.
+each grade, with independent steps side by side. In runs/15 it took 5 h 20 min at 12.9 GB. The fast grade alone,
+from the standard grade's routed databases, is ``make g1200-tile g1200-top``; in runs/15 its ECO
+took 245 s for the tile and 525 s for the top.
 
 Release 1.0
 -----------

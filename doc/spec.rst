@@ -883,7 +883,8 @@ delay.
      -
      - 2.76% (whole macro)
 
-The figures are those of runs/14, built and signed off in the working build. The skew across the
+The figures are those of runs/15, the release run of both grades, whose fast-grade databases are
+byte for byte those of runs/14. The skew across the
 hierarchy is that of the standard grade (51.3, 39.8 and 34.8 ps at SS, TT and FF), since the
 clock wiring is held. The relay hop from the sequencer to the relay of column 7 has +203.9 ps at
 833.3 ps, so the fast grade keeps one relay stage and the latency of 8 cycles.

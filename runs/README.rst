@@ -182,8 +182,19 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
      - 0
      - 0 router; sign-off's drc passes
      - 132,443 (macros and fill included)
+   * - ``make signoff`` of both grades in a fresh clone, the release run of 1.1 (runs/15)
+     - ``fdg_tile``, ``fdg_top``, ``fdg_tile_g1200``, ``fdg_top_g1200``
+     - 9
+     - both grades, full sign-off: SIGNOFF PASS for all four, record check passing; netlists and
+       DEF the same as runs/13 and runs/14
+     - standard tile +26.5, top +14.9; fast tile +20.4, top +20.0 (flat +13.5, +18.5)
+     - 0
+     - standard tile +2.1, top +9.5; fast tile +3.8, top +10.1 (flat +2.7, +4.4)
+     - 0
+     - 0 router; sign-off's drc passes in 36 (tile) and 304 (top) windows
+     - 132,443 (macros and fill included)
 
-The records are 01_first_synthesis.rst to 14_fast_grade_eco.rst. The pictures
+The records are 01_first_synthesis.rst to 15_release_1_1.rst. The pictures
 fdg_tile_place.png, fdg_top_place.png and fdg_top_route.png are the flow's pictures (``make
 tile-picture``, ``make top-picture``, and ``build/fdg_top/7_eco.png`` from ``make top-eco``), reduced
 with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png, the routed tile
@@ -191,4 +202,6 @@ with its cells coloured by unit, is drawn at its size by ``make tile-route-pictu
 route pictures of both levels are from runs/13. fdg_top_congestion.png is ``make top-congestion-picture`` (runs/10),
 reduced in the same way. fdg_top_g1200_route.png is the fast grade's routed top
 (``build/g1200/fdg_top/7_eco.png`` from ``make g1200-top``), reduced in the same way; runs/g1200
-holds the fast grade's flat timing and check reports of runs/14.
+holds the fast grade's flat timing and check reports, and runs/flat and runs/checks the
+standard grade's, as written again by runs/15 (the same figures as runs/13 and runs/14, with the
+run times of runs/15).

@@ -10,72 +10,67 @@ nine lines per transmit.
 
 ![routed fdg_top](runs/fdg_top_route.png)
 
-**Release 1.0, the standard grade** (`core_clk` at 888.8 ps). Both levels are routed to GDS and
-signed off: one `make signoff THREADS=8` in a fresh clone of commit a332b3e with an empty build
-folder gave SIGNOFF PASS for `fdg_tile` (28 checks) and `fdg_top` (30 checks), the record check
-passing against `runs/signoff.csv`, flat timing clean in every mode and corner, and every check of
-the project's own passing (runs/13). Its netlists and routed DEF are unchanged since.
-
-**Release 1.1, the fast grade** (`core_clk` at 833.3 ps, 1.2 GHz), is in progress. It is a timing
-ECO on the release 1.0 databases that keeps their outline, pins, placement and wiring apart from
-the nets that it touches, clock nets included. In the working build it gives SIGNOFF PASS for both
-`fdg_tile_g1200` and `fdg_top_g1200`, with flat timing, skew, latency, SLVT,
-idle power, IR drop, pin alignment, layout and hand-off checks passing (runs/14). Release 1.1 is
-not signed off until one `make signoff` builds and signs off both grades in a fresh clone, which
-has not been run yet.
+**Release 1.1** (`core_clk` at 888.8 ps in the standard grade and 833.3 ps, 1.2 GHz, in the fast
+grade). One `make signoff THREADS=8` in a fresh clone of commit ef4b1b5 with an empty build folder
+built both grades and gave SIGNOFF PASS for `fdg_tile` (28 checks), `fdg_top` (30 checks),
+`fdg_tile_g1200` (29 checks) and `fdg_top_g1200` (31 checks), the record check passing against
+`runs/signoff.csv` for each, with flat timing clean in every mode and corner and every check of
+the project's own passing at both grades, in 5 h 20 min (runs/15). The fast grade is a timing ECO on
+the standard grade's databases that keeps their outline, pins, placement and wiring apart from
+the nets that it touches, clock nets included. The standard grade's netlists and routed DEF are
+byte for byte those of release 1.0 (runs/13).
 
 ## Targets and results
 
 ### Standard grade
 
-Every figure below is from runs/13, the release run, unless its source says otherwise: `make
-signoff THREADS=8` in a fresh clone of commit a332b3e (later commits change the records and
-documents, and add the two hand-off checks to `make signoff`, which were run by their make targets
-in the same build). The run's netlists and routed DEF are byte for byte those of runs/11 (tile)
-and runs/12 (top), whose records give the causes and fixes behind them. Top-level figures that
-cross an SRAM rest on its typical-only model and are estimates.
+Every figure below was read in runs/15, the release run of 1.1 (`make signoff THREADS=8` in a
+fresh clone of commit ef4b1b5), and is the same as in runs/13, the release run of 1.0, since the
+netlists and routed DEF of both levels are byte for byte those of runs/13. The records of runs/11
+and runs/12 give the causes and fixes behind them. Top-level figures that cross an SRAM rest on
+its typical-only model and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS | 888.8 ps | tile +26.5 ps, top +14.9 ps (sign-off); flat across the hierarchy +13.5 ps | runs/13 |
-| Hold at SS, TT and FF | met | tile +2.1 ps (sign-off); top +9.5 ps (sign-off, worst of both modes; +25.9, +17.3, +9.5 ps at SS, TT, FF in the flow's report); flat +21.2, +9.8, +2.7 (SS, TT, FF) ps | runs/13 |
-| Tile-to-tile chain and return paths | met in flat timing | setup +307.5 ps (SS), hold +70.2 ps (FF) | runs/13 |
-| Fabric clock | 1,250 ps, asynchronous | met; crossings into the fabric bounded by one core_clk period | runs/13 |
-| Strobe to slot-0 word | at most 9 cycles, equal on all channels | 8 cycles, spread 0 (`make check-latency`) | runs/13 |
-| Words per line per strobe | 128 | 128 | runs/13 |
-| Compute skew | 100 ps (split 30 ps tile, 45 ps top, 25 ps drift; revised from the plan's 35/35/30 on the measured figures, specification, Skew) | 51.3, 39.8, 34.8 ps at SS, TT, FF; tile part 24.4, 20.5, 18.7 ps, top part 38.7, 30.9, 31.4 ps, drift at most 8.2 ps (`make check-skew`) | runs/13 |
-| Idle power ratio | at most 15% | 2.79%: 13.2 mW idle, 471.5 mW sustained at TT, sixteen tiles taken equal to a gate-level `u_tile_0` (estimate, `make check-idle-power`) | runs/13 |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.67%, top 0.89% fed on its M9 pins, 1.56% together (`make check-ir-levels`) (own analysis); sign-off's ir check passes at both levels | runs/13 |
+| Compute clock, setup at SS | 888.8 ps | tile +26.5 ps, top +14.9 ps (sign-off); flat across the hierarchy +13.5 ps | runs/15, runs/13 |
+| Hold at SS, TT and FF | met | tile +2.1 ps (sign-off); top +9.5 ps (sign-off, worst of both modes; +25.9, +17.3, +9.5 ps at SS, TT, FF in the flow's report); flat +21.2, +9.8, +2.7 (SS, TT, FF) ps | runs/15, runs/13 |
+| Tile-to-tile chain and return paths | met in flat timing | setup +307.5 ps (SS), hold +70.2 ps (FF) | runs/15, runs/13 |
+| Fabric clock | 1,250 ps, asynchronous | met; crossings into the fabric bounded by one core_clk period | runs/15, runs/13 |
+| Strobe to slot-0 word | at most 9 cycles, equal on all channels | 8 cycles, spread 0 (`make check-latency`) | runs/15, runs/13 |
+| Words per line per strobe | 128 | 128 | runs/15, runs/13 |
+| Compute skew | 100 ps (split 30 ps tile, 45 ps top, 25 ps drift; revised from the plan's 35/35/30 on the measured figures, specification, Skew) | 51.3, 39.8, 34.8 ps at SS, TT, FF; tile part 24.4, 20.5, 18.7 ps, top part 38.7, 30.9, 31.4 ps, drift at most 8.2 ps (`make check-skew`) | runs/15, runs/13 |
+| Idle power ratio | at most 15% | 2.79%: 13.2 mW idle, 471.5 mW sustained at TT, sixteen tiles taken equal to a gate-level `u_tile_0` (estimate, `make check-idle-power`) | runs/15, runs/13 |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.67%, top 0.89% fed on its M9 pins, 1.56% together (`make check-ir-levels`) (own analysis); sign-off's ir check passes at both levels | runs/15, runs/13 |
 | Tile utilization | 58% | 59.9% placed, 66.9% routed with the clock tree and hold buffers | runs/07 (same tile) |
-| Top utilization | 54% of the west region | 54.0% placed, region 63.5 um wide | runs/13 |
-| Die area | tile at most 6,800 um2, top at most 151,000 um2 | tile 6,641 um2; top 684.18 x 214.65 um, 146,859 um2 | runs/13 |
-| Channels between tiles | at most 10 um | 9.88 um, neighbour pins level (1,386 pairs, largest offset 0.000 um, `make check-pin-alignment`) | runs/13 |
-| SLVT share | at most 28% | tile 0.3% (60 of 23,636 cells), top 0.6% (115 of 20,167) | runs/13 |
-| Scan chains | at most 600 flops, one partition and domain | 546 per tile chain, 557 at the top; shift simulation passes on both final netlists | runs/13 |
-| Cells | 24,000 per tile, 12,000 top (estimates) | 23,636 per tile and 20,841 at the top in the final netlists, 14,618 top in synthesis; 398,351 in the flat netlist | runs/13 |
-| Power | | 453.6 mW at TT on the workload (sign-off, estimate, typical-only SRAM); tile 25.0 mW | runs/13 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks; record check passes at both | runs/13 |
+| Top utilization | 54% of the west region | 54.0% placed, region 63.5 um wide | runs/15, runs/13 |
+| Die area | tile at most 6,800 um2, top at most 151,000 um2 | tile 6,641 um2; top 684.18 x 214.65 um, 146,859 um2 | runs/15, runs/13 |
+| Channels between tiles | at most 10 um | 9.88 um, neighbour pins level (1,386 pairs, largest offset 0.000 um, `make check-pin-alignment`) | runs/15, runs/13 |
+| SLVT share | at most 28% | tile 0.3% (60 of 23,636 cells), top 0.6% (115 of 20,167) | runs/15, runs/13 |
+| Scan chains | at most 600 flops, one partition and domain | 546 per tile chain, 557 at the top; shift simulation passes on both final netlists | runs/15, runs/13 |
+| Cells | 24,000 per tile, 12,000 top (estimates) | 23,636 per tile and 20,841 at the top in the final netlists, 14,618 top in synthesis; 398,351 in the flat netlist | runs/15, runs/13 |
+| Power | | 453.6 mW at TT on the workload (sign-off, estimate, typical-only SRAM); tile 25.0 mW | runs/15, runs/13 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks; record check passes at both | runs/15, runs/13 |
 
 ### Fast grade
 
-Every figure below is from runs/14: the fast grade's ECO, sign-off and checks run in the working
-build from the release 1.0 databases, with the flow of commit 57513ff. They are not yet from
-a `make signoff` in a fresh clone. Figures that cross an SRAM are estimates.
+Every figure below was read in runs/15 (commit ef4b1b5), whose fast-grade netlists, routed DEF
+and views are byte for byte those of the working build of runs/14, which gives the ECO's method and
+its stages. Figures that cross an SRAM are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS | 833.3 ps | tile +20.4 ps, top +20.0 ps (sign-off); flat across the hierarchy +18.5 ps | runs/14 |
-| Hold at SS, TT and FF | met | tile +3.8 ps, top +10.1 ps (sign-off); flat +21.2, +9.8, +4.4 ps (SS, TT, FF) | runs/14 |
-| Tile-to-tile chain and return paths | met in flat timing | setup +252.0 ps (SS), hold +70.2 ps (FF) | runs/14 |
-| Strobe path | 8 cycles, one relay stage | relay hop +203.9 ps at SS in flat timing | runs/14 |
-| Strobe to slot-0 word, words per line | 8 cycles, 128 | 8 cycles, spread 0; 128 (bench at 833.3 ps) | runs/14 |
-| Compute skew | 100 ps (30/45/25) | 51.3, 39.8, 34.8 ps at SS, TT, FF, as in the standard grade: the clock wiring is held | runs/14 |
-| SLVT share | at most 28% | tile 1.1% (254 of 23,638), top 6.6% (1,329 of 20,174) | runs/14 |
-| Idle power ratio | at most 15% | 2.76%: 13.9 mW idle, 502.4 mW sustained at TT (estimate) | runs/14 |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.71%, top 0.95%, 1.66% together | runs/14 |
-| Outline and pins | those of release 1.0 | tile and top LEF equal to the standard grade's in outline and pins | runs/14 |
-| Power | | tile 26.6 mW at TT (sign-off, 25.0 mW in the standard grade); top 480.4 mW at TT (sign-off, estimate; 453.6 mW in the standard grade) | runs/14 |
-| Sign-off | SIGNOFF PASS at both levels | `fdg_tile_g1200` SIGNOFF PASS, 29 checks, record 20 of 20; `fdg_top_g1200` SIGNOFF PASS, 31 checks, record 21 of 21 | runs/14 |
+| Compute clock, setup at SS | 833.3 ps | tile +20.4 ps, top +20.0 ps (sign-off); flat across the hierarchy +18.5 ps | runs/15 |
+| Hold at SS, TT and FF | met | tile +3.8 ps, top +10.1 ps (sign-off); flat +21.2, +9.8, +4.4 ps (SS, TT, FF) | runs/15 |
+| Tile-to-tile chain and return paths | met in flat timing | setup +252.0 ps (SS), hold +70.2 ps (FF) | runs/15 |
+| Strobe path | 8 cycles, one relay stage | relay hop +203.9 ps at SS in flat timing | runs/15 |
+| Strobe to slot-0 word, words per line | 8 cycles, 128 | 8 cycles, spread 0; 128 (bench at 833.3 ps) | runs/15 |
+| Compute skew | 100 ps (30/45/25) | 51.3, 39.8, 34.8 ps at SS, TT, FF, as in the standard grade: the clock wiring is held | runs/15 |
+| SLVT share | at most 28% | tile 1.1% (254 of 23,638), top 6.6% (1,329 of 20,174) | runs/15 |
+| Idle power ratio | at most 15% | 2.76%: 13.9 mW idle, 502.4 mW sustained at TT (estimate) | runs/15 |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.71%, top 0.95%, 1.66% together | runs/15 |
+| Outline and pins | those of release 1.0 | tile and top LEF equal to the standard grade's in outline and pins | runs/15 |
+| Power | | tile 26.6 mW at TT (sign-off, 25.0 mW in the standard grade); top 480.4 mW at TT (sign-off, estimate; 453.6 mW in the standard grade) | runs/15 |
+| Sign-off | SIGNOFF PASS at both levels | `fdg_tile_g1200` SIGNOFF PASS, 29 checks, record 20 of 20; `fdg_top_g1200` SIGNOFF PASS, 31 checks, record 21 of 21 | runs/15 |
 
 ## Status
 
@@ -87,7 +82,10 @@ Closed:
   and coverage is 100% of lines and branches in CI.
 - Constraints by mode, synthesis, floorplan, pins, power grid, scan, placement, clock tree,
   routing, ECO and GDS at both levels.
-- Both levels signed off from one `make signoff` in a fresh clone (runs/13).
+- Release 1.0: both levels signed off from one `make signoff` in a fresh clone (runs/13).
+- Release 1.1: both grades of both levels built and signed off from one `make signoff
+  THREADS=8` in a fresh clone of commit ef4b1b5, 39 steps passing in 5 h 20 min, with the
+  standard grade's netlists and DEF byte for byte those of runs/13 (runs/15).
 - The top's clock tree is built from the data flow: relays on their column's tap, the spine's
   dispatcher registers, the west region and the SRAMs on branches of their own, all balanced to
   the tiles. The top's part of the skew fell from 59.9 to 65.1 ps to 30.9 to 38.7 ps (runs/12);
@@ -116,27 +114,28 @@ Closed:
 - The standard grade's configurations include `signoff/*.common.toml`, shared with the fast grade;
   run again on the unchanged release 1.0 databases, `fdg_tile` and `fdg_top` gave SIGNOFF PASS
   with the record check passing 20 of 20 and 21 of 21 (runs/14).
+- The tile's route, final and ECO stages call the flow library for routing, fill and final
+  views, with the standard grade's netlists and DEF unchanged in the release run (runs/15).
+- `make check-fifo`: the coefficient FIFO against a reference queue, in `make checks`, CI and
+  `make signoff` from commit 5eb8ff0; it kills the mutant that survives at the fast grade
+  (runs/15, After the run).
 
 Open:
-- Release 1.1: one `make signoff` that builds and signs off both grades in a fresh clone, and
-  its wall time. `scripts/signoff.sh` runs the two grades side by side in three phases; it has
-  not been run whole.
 - The standard grade's hand-off Liberty models were written again with early models added, from
   the same databases (integration notes); the late models changed by 4 to 7 ps at SS from those
   of runs/13.
-- The tile's eco, route and final scripts still repeat routing and reporting blocks; factoring
-  them into the flow library needs a release run to show the standard grade's netlists and DEF
-  unchanged, and waits for it.
 - Setup at the standard grade's top rests on the ECO's 15 ps repair margin; the worst 50 paths at
   SS are all dispatcher paths (runs/12).
 - Survivors of sign-off's mutant check: tile mutant 91 (`output_busy` stuck at 1 holds the output
   gate open, which no port shows), caught by `make check-inside-watch`, and top mutant 20
   (`credit_full` at a credit of 5), which no input reaches; the same check holds every credit at
   4 or below. At the fast grade the top's run also left mutant 23 (`write_select[0]` inverted in
-  an engine FIFO of `u_tile_5`), which the standard grade's run kills; the testbench is locked and
-  no check of the project's own covers it (runs/14).
-- The fast grade's resizer step, which sizes where the swaps leave a miss, has not run at either
-  level (runs/14).
+  an engine FIFO of `u_tile_5`), which the standard grade's run kills; the testbench is locked,
+  and `make check-fifo` kills it (runs/15).
+- The fast grade's resizer step, which sizes where the swaps leave a path under the margin, had no
+  work at either level. Given work in a scratch build of the fast tile (a 40 ps margin), OpenROAD
+  stopped with a segmentation fault in each of three forms (runs/15), so a grade that needs more
+  than the swaps needs another sizing method.
 - Figures that cross an SRAM, the power and the idle ratio are estimates on the kit's
   typical-only SRAM model (release notes, Known limitations).
 
@@ -152,7 +151,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No kit file is copied int
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, both levels through placement, the floorplan check and the early sign-off of both levels |
-| `make signoff` | both grades of both levels from a clean checkout to GDS and the hand-off views, `signoff run` on each of the four configurations, then the project's own checks of each grade; independent steps run side by side (the standard grade alone took 4 h 36 min at `THREADS=8` in runs/13) |
+| `make signoff` | both grades of both levels from a clean checkout to GDS and the hand-off views, `signoff run` on each of the four configurations, then the project's own checks of each grade; independent steps run side by side (5 h 20 min at `THREADS=8` in runs/15) |
 | `make tile`, `make top` | each level through placement, with its views and picture |
 | `make tile-eco tile-views` | the tile's clock tree, routing, final stage, hold ECO, GDS and routed views |
 | `make top-eco` | the top's back end with the routed tile, its ECO stage and GDS (the routed tile views are taken once they exist) |
@@ -160,7 +159,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No kit file is copied int
 | `make g1200-tile g1200-top` | the fast grade's ECO on the standard grade's routed databases, its GDS, views and held-wiring check (`build/g1200`) |
 | `make handoff` | both grades' GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/handoff` and `build/handoff/g1200` (`handoff-standard`, `handoff-g1200` for one) |
 | `make flat-timing check-skew` | flat timing across the hierarchy and the skew check (`flat-timing-g1200 check-skew-g1200` for the fast grade) |
-| `make checks` | four-state reset, inside watchers, scan shift, strobe latency, SLVT share, idle power, IR drop and tile pin alignment |
+| `make checks` | four-state reset, inside watchers, the coefficient FIFO, scan shift, strobe latency, SLVT share, idle power, IR drop and tile pin alignment |
 | `make check-handoff check-handoff-sdc` | the hand-off views and stand-alone SDC read in a fresh session, the models compared with the netlist (`-g1200` for the fast grade) |
 | `make check-fast-grade-sources` | fails unless `constraints/g1200` and `designs/*_g1200.json` are what `scripts/fast_grade.py` writes |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
