@@ -41,7 +41,7 @@ Every step passed, and the run took 19,229 s (5 h 20 min) at a peak of 12.9 GB f
    * - 3
      - ``flat_timing``, ``skew``, ``idle_power``, ``ir_levels``
      - pass
-     - 1,362, 1, 202, 524
+     - 1,362, 1, 202, 508
    * - 3
      - ``pin_alignment``, ``handoff``, floorplan and layout checks (tile, then top)
      - pass
