@@ -149,8 +149,8 @@ come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1
        most of the first turn. A load turn could start inside the transmit, and the next strobe was
        rejected.
      - serious
-     - The first strobe sets the active bit, which clears only after the running flag has been low
-       for longer than a turn and the return path.
+     - Every accepted strobe sets the active bit, which clears only after the running flag has been
+       low and no strobe has been accepted for longer than a turn and the return path.
      - ``test=transmits`` (only the last line active)
    * - S6
      - A fabric reset alone while the array runs, with the CDC FIFO empty and both pointers at 5,

@@ -155,8 +155,9 @@ both high, and one beat carries one record. ``pkt_ready`` does not depend on ``p
 block does not require ``pkt_valid`` or ``pkt_data`` to be held while ``pkt_ready`` is low, since it
 reads them only at a transfer. ``pkt_ready`` is low while the CDC FIFO is full (a full record buffer
 backs it up) and while either reset is in effect. The port carries at most one record per
-``fabric_clk`` cycle. Between the port and the record buffer the block holds up to 17 records (the
-packet input register, the sixteen entries of the CDC FIFO and the core side's head register).
+``fabric_clk`` cycle. Between the port and the record buffer the block holds up to 17 records: 16 in
+the packet input register and the CDC FIFO together, since ``pkt_ready`` counts the input register
+against the FIFO's room, and one in the core side's head register.
 
 Records
 -------
@@ -312,12 +313,12 @@ Status outputs
      - a record is dropped or a strobe is rejected
      - a clear-flags record, a core reset
 
-The sticky flags are set within 10 cycles of their event. A rejected strobe sets ``status_error``
-by edge ``n + 2``. An underrun pulse returns through up to eight tile registers, and
-``status_underrun`` is high no later than 10 cycles after the word emitted at the missed switch is on
-the channel port. A clear-flags record takes effect when the dispatcher decodes it. With no record
-ahead of it in the CDC FIFO or the buffer, that is within 24 cycles of its transfer at the packet
-port.
+The sticky flags are set within 10 cycles of their event. A rejected strobe sets ``status_error`` by
+edge ``n + 2``. An underrun pulse returns through up to eight tile registers, and
+``status_underrun`` is high no later than 10 cycles after the word emitted at the missed switch is
+on the channel port. A clear-flags record takes effect when the dispatcher decodes it. For a record
+with nothing ahead of it in the front end and the buffer, the edge of decode is given in the
+specification (Dispatcher).
 
 Resets
 ------
@@ -348,7 +349,9 @@ one edge. Edges are counted from the change of the pin, the first edge after it 
      - high from the 7th or 8th ``fabric_clk`` edge after ``fabric_rst_n``
 
 A beat offered in the first cycle after a reset ends waits for ``pkt_ready`` and is then transferred
-as usual. Beats transferred after a reset pin falls and before ``pkt_ready`` falls are discarded.
+as usual. Under a core reset, beats transferred after a reset pin falls and before ``pkt_ready``
+falls are discarded. Under a fabric reset alone, those that the core reads before the reset reaches
+it are kept (see below).
 
 ``ch_valid``, ``ch_delay`` and the status outputs are 0 no later than 8 ``core_clk`` cycles after
 ``core_rst_n`` falls and stay 0 until a strobe or a load changes them. Let ``r`` be the first

@@ -136,10 +136,13 @@ one record per cycle.
 
 Each row has a queue of four records. A queue sends its head onto its row chain when the head's
 engine has a credit, at most one record per row per cycle. The decode stage stalls while the queue
-of its record's row is full, which also holds back records for the other row. There is one credit
-counter per engine (64 in all), each counting from 0 to 4, one credit per entry of the engine FIFO.
-A dispatch takes a credit and a returned pop gives it back. A credit taken and a credit returned in
-the same cycle leave the counter unchanged.
+of its record's row is full, which also holds back records for the other row. A full queue takes no
+record in the cycle in which it sends its head. There is one credit counter per engine (64 in all),
+each counting from 0 to 4, one credit per entry of the engine FIFO. A dispatch takes a credit and a
+returned pop gives it back. A credit taken and a credit returned in the same cycle leave the counter
+unchanged. A record with nothing ahead of it in the front end and the buffer is decoded at the 9th
+or 10th ``core_clk`` edge after its transfer, four edges after the edge at which a stop in its place
+would be executed, and leaves its row queue at the next edge if its engine has a credit.
 
 Row chains and return chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,10 +337,10 @@ Active bit
 The running flag from the return chains is high while some stream of the array is RUNNING. A stream
 becomes RUNNING only at its first sample visit, so in the first turn of a transmit the flag may stay
 low for up to a whole turn. The active bit covers this gap. It is set by every accepted strobe and
-clears only after the running flag (the OR of both rows) has been low for ``ACTIVE_HOLD``
-consecutive cycles, where ``ACTIVE_HOLD = 2*LINES + 40`` (58 at 9 lines). That is longer than a turn
-plus the command path and the return path from column 7 (about 11 cycles), so no load turn can start
-inside a transmit.
+clears after ``ACTIVE_HOLD`` consecutive cycles in which the running flag (the OR of both rows) is
+low and no strobe is accepted, where ``ACTIVE_HOLD = 2*LINES + 40`` (58 at 9 lines). That is longer
+than a turn plus the command path and the return path from column 7 (about 11 cycles), so no load
+turn can start inside a transmit.
 
 Status ready
 ~~~~~~~~~~~~
