@@ -152,3 +152,4 @@ include scripts/handoff.mk
 include scripts/inside_watch.mk
 include scripts/fifo.mk
 include scripts/g1200.mk
+include scripts/load_hold.mk

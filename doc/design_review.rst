@@ -5,7 +5,8 @@ The plan was reviewed before design work, and the micro-architecture again after
 row is a failing case that a review showed, with its severity, the fix now in the specification and
 the testbench run (``test=`` on the testbench command line) or flow run that covers it. Rows R and M
 come from the first review. Rows S1 to S6 are cases 1 to 6 of the second review. Rows G1 to G4
-come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1).
+come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1). Row L1 is a
+failing case found in release 1.1 and mended by the load-hold ECO (release 1.2).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -195,3 +196,17 @@ come from the review of the fast grade's plan (core_clk at 833.3 ps, release 1.1
        in flat timing of the standard databases, and flat timing reports the strobe path's hops
        in every run.
      - runs/14, runs/15 (flat timing, strobe hops)
+   * - L1
+     - A transmit of one line (channel 0, line 8) sent with its load end, and the next transmit's
+       origin and first segment (channel 64, line 0) right behind it: the dispatcher sent the next
+       transmit's records into their FIFOs while the load end counted, a load turn issued before
+       the last counted pop returned took the origin and the next one the first segment, and
+       channel 64 gave the next transmit's curve at every strobe of the current one and no word
+       at its own first strobe. Loads of 5 to 9 lines followed at once by the next transmit on
+       the other row did the same.
+     - serious
+     - Segment and origin records wait at the decode stage while a load end counts, and after the
+       load is complete until the load turn then in progress has ended, so load turns take only
+       the records ahead of the load end (specification, Load end). Made as an ECO on the routed
+       top of both grades.
+     - ``test=loadhold`` (the case above and twenty random pairs); runs/16

@@ -479,6 +479,11 @@ Where requests meet
    * - A load end while the load is complete, or while an earlier load end is counting
      - It waits at the decode stage, and the records behind it wait in the buffer, until the first
        strobe of the next transmit or a stop clears the load state.
+   * - Segment or origin records behind a load end that is counting, including records of the next
+       transmit sent at once behind the current one
+     - They wait at the decode stage until the load is complete and the load turn then in progress
+       has ended, so no load turn of the current load takes them. A record of the next transmit is
+       first seen on its channel at that transmit's own first strobe.
    * - Stop against records in the front end
      - Records ahead of the stop enter the buffer and are discarded with it. Records behind the stop
        stay in the front end and are taken after the stop sequence.

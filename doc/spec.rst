@@ -126,7 +126,8 @@ one record per cycle.
    * - Record
      - Action
    * - Segment or origin
-     - pushed into the row queue of its row (channels 0 to 63 row A, 64 to 127 row B)
+     - pushed into the row queue of its row (channels 0 to 63 row A, 64 to 127 row B), or held
+       while a load end counts (see Load end)
    * - Clear flags
      - clears ``status_underrun`` and ``status_error``
    * - Load end
@@ -301,7 +302,10 @@ Load turns
 ~~~~~~~~~~
 
 Between transmits no stream runs, and a ring that does not turn takes no record. Load turns move the
-origin and first-segment records from the FIFOs into the streams. A load turn is issued when no turn
+origin and first-segment records from the FIFOs into the streams. A load turn takes the record at
+the head of an engine FIFO whenever its stream's state allows, whatever transmit the record
+belongs to, so the dispatcher keeps the next transmit's records out of the FIFOs while load turns
+of the current load can still run (see Load end). A load turn is issued when no turn
 is in progress, no strobe reaches the sequencer in that cycle, the active bit is clear, no stop
 sequence runs, the load is not complete and some credit counter is below 4. Load turns may follow
 each other back to back. A strobe that reaches the sequencer while a load turn runs is rejected.
@@ -321,14 +325,25 @@ becomes counting. Every returned pop of ``e`` then counts ``load_count[e]`` down
 those of the counted records. When all 64 counts are 0 the load is complete.
 
 Waiting for empty row queues makes the counts include every record ahead of the load end, even when
-one engine's records back up the queue. Once the load is complete no further load turn starts, so
-records sent ahead of need behind the load end (later segments in the FIFO of an armed stream) cannot
-keep load turns going. A load end that arrives while the load is complete waits until the load
-state is cleared by the first strobe of the next transmit or by a stop.
+one engine's records back up the queue. A load end that arrives while the load is complete waits
+until the load state is cleared by the first strobe of the next transmit or by a stop.
+
+The records behind a load end are held at the decode stage while the load counts, and after it is
+complete until the load turn then in progress has ended. A segment or origin record is pushed into
+its row queue only when the counting flag is clear and, if the load is complete, no load turn is in
+progress at the sequencer. Load turns therefore take only the records ahead of the load end. A
+clear-flags or dropped record that reaches the decode stage ahead of a held record is acted on as
+usual, and everything behind a held record waits, since records are decoded in order. Once the load
+is complete no further load turn starts, so the records that follow (later segments of the
+transmit, and records of the next one) reach the FIFOs without being taken, and later segments
+queued behind an armed stream cannot keep load turns going. The hold does not change when
+``status_ready`` rises, since that also waits for the load turn in progress to end.
 
 The next transmit's load end may be executed while the current transmit runs. It keeps its counts,
 since later strobes of a transmit leave the load state alone, and its counts include the current
-transmit's records still in the FIFOs. A load end executed at the same edge as the first strobe of
+transmit's records still in the FIFOs. The records behind it, the next transmit's later segments
+among them, then wait in the buffer until its load is complete, which is after the current transmit
+has ended and load turns have taken the next transmit's origins and first segments. A load end executed at the same edge as the first strobe of
 a transmit takes precedence over the clear and also keeps its counts.
 
 Active bit
@@ -892,6 +907,28 @@ hierarchy is that of the standard grade (51.3, 39.8 and 34.8 ps at SS, TT and FF
 clock wiring is held. The relay hop from the sequencer to the relay of column 7 has +203.9 ps at
 833.3 ps, so the fast grade keeps one relay stage and the latency of 8 cycles.
 
+Load-hold ECO
+-------------
+
+The load hold (Load end) is an ECO on the routed top of each grade. The tile does not change.
+Synthesis keeps no name for the row-queue pushes, so ``scripts/load_hold_nets.py`` finds the gates
+of the frozen top's synthesized netlist that drive a push or its inverse, by simulating every net on
+random register states against the pushes that the frozen RTL computes from the same registers. It
+finds three: the AND4 of row A's push and the OR3 and OR4 of the inverse pushes of rows A and B (row
+B's push is an inverter of its inverse, which follows). Each takes the hold term as one more input,
+as its wider twin placed where it was (``flow/fdg_top/load_hold_eco.tcl``). The hold term is five new
+cells driven by the registers that the RTL names: an AND5 of the sequencer's turn count at zero, an
+inverter and an OR4 for no load turn in progress or no load complete, an AND2 with the inverted
+counting flag, and an inverter for the inverse pushes.
+
+The new and swapped cells are legalized with every other cell locked. Only the nets that reach them
+are routed again, with every other net held as signed off, the clock nets among them, and
+``scripts/check_held_wires.py`` fails on any held net whose wiring differs from the start's. Each
+grade's ECO has a sign-off configuration of its own (``signoff/fdg_top_load_hold.toml``,
+``signoff/fdg_top_g1200_load_hold.toml``) with the top's limits and a frozen table that keeps the
+ports, pins, pin order, outline and clock tree, and its equivalence is proved against the synthesis
+of the patched RTL.
+
 Cell flavours
 -------------
 
@@ -958,5 +995,14 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state of ``rtl/`` last changed in commit 59728fc. Both levels are routed
-from it, and later commits changed only the testbench, the scripts and the flow. An RTL change from here on needs a reason from a run report, a review finding or a failing
-test, and is recorded in the run records with that reason.
+from it, and later commits changed only the testbench, the scripts and the flow. An RTL change from
+here on needs a reason from a run report, a review finding or a failing test, and is recorded in
+the run records with that reason.
+
+The one change since is the load hold (Load end), made as an ECO for the failing case of review
+row L1 (runs/16). ``rtl/``, the model and the bench stay as frozen, so that ``make`` rebuilds the
+signed-off databases, and ``eco/load_hold.patch`` carries the change to the dispatcher, the
+sequencer, the reference model, the case generator and the testbench. ``make`` applies it to a
+copy in ``build/load_hold/src``, from which the bench, its case ``loadhold`` and the synthesis for
+the equivalence proof are built. The delivered top of each grade is that grade's routed top with
+the ECO's edit (Load-hold ECO).

@@ -2,7 +2,8 @@
 # four-state simulation of fdg_top from reset with Icarus
 set -euo pipefail
 
-design=designs/fdg_top.json
+# the top as delivered, the load-hold ECO's copy of the RTL
+design=${DESIGN:-designs/fdg_top_load_hold.json}
 work=${WORK_DIR:-build/checks/reset_x}
 bench=tests/reset_x_tb.sv
 models="tb/models/fakeram_256x64.v tests/models/ICGx1_ASAP7_75t_L.v"

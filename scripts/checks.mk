@@ -7,7 +7,7 @@ checks: check-reset-x check-inside-watch check-fifo check-scan check-latency che
 # report files of the checks below, kept under runs/checks with each sign-off
 CHECKS_DIR ?= build/checks
 
-check-reset-x:
+check-reset-x: build/load_hold/src/applied
 	scripts/check_reset_x.sh
 
 # LEVEL is fdg_tile or fdg_top, both by default; NETLIST overrides the final or
@@ -58,7 +58,7 @@ check-ir-levels:
 
 # chain and return pins of neighbouring tiles on the routed top, the one
 # section of the floorplan check that the sign-off reports keep
-PIN_DATABASE ?= build/fdg_top/7_eco.odb
+PIN_DATABASE ?= build/load_hold/fdg_top/7_eco.odb
 
 check-pin-alignment:
 	mkdir -p $(CHECKS_DIR)

@@ -41,12 +41,15 @@ for tool in signoff openroad yosys verilator iverilog make python3; do
   command -v $tool > /dev/null || { echo "FAIL  tools: $tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-step bench_top signoff_step $out/bench_top.signoff signoff/fdg_top.toml --only lock,design,bench,coverage,mutants -j $threads --out build/signoff/ci_top
+# the top as delivered is the load-hold ECO's, whose RTL and bench are the
+# frozen ones with eco/load_hold.patch applied to a copy
+step load_hold_sources make load-hold-sources
+step bench_top signoff_step $out/bench_top.signoff signoff/fdg_top_load_hold.toml --only lock,design,bench,coverage,mutants -j $threads --out build/signoff/ci_top
 step bench_tile signoff_step $out/bench_tile.signoff signoff/fdg_tile.toml --only lock,design,bench -j $threads --out build/signoff/ci_tile
 
 step fast_grade_sources make check-fast-grade-sources
 step fifo make check-fifo
-step bench_top_g1200 signoff_step $out/bench_top_g1200.signoff signoff/fdg_top_g1200.toml --only lock,design,bench -j $threads --out build/signoff/ci_top_g1200
+step bench_top_g1200 signoff_step $out/bench_top_g1200.signoff signoff/fdg_top_g1200_load_hold.toml --only lock,design,bench -j $threads --out build/signoff/ci_top_g1200
 
 step tile_place make THREADS=$threads tile-place tile-abstract
 step top_place make THREADS=$threads top-place

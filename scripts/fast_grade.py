@@ -4,8 +4,8 @@
 core_clk and every bound that the standard functional constraints set to one core_clk period go
 from 888.8 ps to 833.3 ps; port budgets, fabric_clk, uncertainties and derates stay. Shift runs at
 10 ns in both grades, so constraints/g1200 links to the standard shift files. The design
-descriptions differ only in core_clk's period and target and in the constraints they name.
-With --check nothing is written and any difference fails.
+descriptions differ only in core_clk's period and target and in the constraints they name; the
+load-hold ECO's top has one of its own. With --check nothing is written and any difference fails.
 """
 import json
 import os
@@ -28,16 +28,16 @@ def fast_sdc(level):
     return header + text.replace(STANDARD_PS, FAST_PS)
 
 
-def fast_design(level):
-    with open(f"designs/{level}.json") as handle:
+def fast_design(name, level):
+    with open(f"designs/{name}.json") as handle:
         design = json.load(handle)
     clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
     if len(clocks) != 1 or clocks[0]["period_ns"] != 0.8888 or clocks[0]["target_ns"] != 0.8888:
-        sys.exit(f"fast_grade: designs/{level}.json has no core_clk at 0.8888 ns")
+        sys.exit(f"fast_grade: designs/{name}.json has no core_clk at 0.8888 ns")
     clocks[0]["period_ns"] = 0.8333
     clocks[0]["target_ns"] = 0.8333
     if design["flow"]["sdc"] != [f"constraints/{level}.func.sdc"]:
-        sys.exit(f"fast_grade: designs/{level}.json names other constraints")
+        sys.exit(f"fast_grade: designs/{name}.json names other constraints")
     design["flow"]["sdc"] = [f"constraints/g1200/{level}.func.sdc"]
     return json.dumps(design, indent=2) + "\n"
 
@@ -47,7 +47,8 @@ def main():
     wanted = {}
     for level in PERIOD_COUNT:
         wanted[f"constraints/g1200/{level}.func.sdc"] = fast_sdc(level)
-        wanted[f"designs/{level}_g1200.json"] = fast_design(level)
+        wanted[f"designs/{level}_g1200.json"] = fast_design(level, level)
+    wanted["designs/fdg_top_g1200_load_hold.json"] = fast_design("fdg_top_load_hold", "fdg_top")
     failures = []
     for path, text in wanted.items():
         if check:

@@ -1,10 +1,10 @@
 # flat timing of fdg_top with the tile's cells timed, and the skew requirement on its arrivals
 
-FLAT_TOP_NETLIST ?= build/fdg_top/7_eco.v
-FLAT_TOP_SPEF ?= build/fdg_top/7_eco.spef
+FLAT_TOP_NETLIST ?= build/load_hold/fdg_top/7_eco.v
+FLAT_TOP_SPEF ?= build/load_hold/fdg_top/7_eco.spef
 FLAT_TILE_NETLIST ?= build/fdg_tile/7_eco.v
 FLAT_TILE_SPEF ?= build/fdg_tile/7_eco.spef
-FLAT_REPORTS ?= build/fdg_top/reports/flat
+FLAT_REPORTS ?= build/load_hold/fdg_top/reports/flat
 FLAT_CONSTRAINTS ?= constraints
 FLAT_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
 
@@ -71,9 +71,9 @@ check-skew: $(FLAT_ARRIVALS)
 	$(PYTHON_EXE) scripts/check_skew.py $(FLAT_ARRIVALS)
 
 # the fast grade's flat timing and skew, on its own netlists and constraints
-G1200_FLAT := FLAT_TOP_NETLIST=build/g1200/fdg_top/7_eco.v FLAT_TOP_SPEF=build/g1200/fdg_top/7_eco.spef \
+G1200_FLAT := FLAT_TOP_NETLIST=build/load_hold/g1200/fdg_top/7_eco.v FLAT_TOP_SPEF=build/load_hold/g1200/fdg_top/7_eco.spef \
   FLAT_TILE_NETLIST=build/g1200/fdg_tile/7_eco.v FLAT_TILE_SPEF=build/g1200/fdg_tile/7_eco.spef \
-  FLAT_CONSTRAINTS=constraints/g1200 FLAT_REPORTS=build/g1200/fdg_top/reports/flat
+  FLAT_CONSTRAINTS=constraints/g1200 FLAT_REPORTS=build/load_hold/g1200/fdg_top/reports/flat
 
 .PHONY: flat-timing-g1200 check-skew-g1200
 flat-timing-g1200:

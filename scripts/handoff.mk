@@ -1,6 +1,7 @@
 # hand-off views of the block: GDS, abstract, Liberty at each corner, late
 # and early, one session a corner and model, netlists, extracted parasitics
-# and constraints, written for each grade from its own databases
+# and constraints, written for each grade from its own tile and the load-hold
+# ECO's top
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
 .PHONY: handoff check-handoff check-handoff-sdc
@@ -101,5 +102,5 @@ check-handoff-sdc$(1): $(addprefix $(6)/,fdg_top.func.sdc fdg_top.shift.sdc fdg_
 	done
 endef
 
-$(eval $(call handoff_grade,-standard,,$(TOP),build/fdg_tile,constraints,$(HANDOFF)))
-$(eval $(call handoff_grade,-g1200,_g1200,build/g1200/fdg_top,build/g1200/fdg_tile,constraints/g1200,$(HANDOFF)/g1200))
+$(eval $(call handoff_grade,-standard,,build/load_hold/fdg_top,build/fdg_tile,constraints,$(HANDOFF)))
+$(eval $(call handoff_grade,-g1200,_g1200,build/load_hold/g1200/fdg_top,build/g1200/fdg_tile,constraints/g1200,$(HANDOFF)/g1200))

@@ -4,8 +4,8 @@ set -euo pipefail
 
 work=${WORK_DIR:-build/checks/idle_power}
 liberty_dir=${LIBERTY_DIR:-build/liberty}
-top_netlist=${TOP_NETLIST:-build/fdg_top/7_eco.v}
-top_spef=${TOP_SPEF:-build/fdg_top/7_eco.spef}
+top_netlist=${TOP_NETLIST:-build/load_hold/fdg_top/7_eco.v}
+top_spef=${TOP_SPEF:-build/load_hold/fdg_top/7_eco.spef}
 tile_netlist=${TILE_NETLIST:-build/fdg_tile/7_eco.v}
 tile_spef=${TILE_SPEF:-build/fdg_tile/7_eco.spef}
 tile_lib=${TILE_LIB:-build/fdg_tile/routed/fdg_tile_tt.lib}

@@ -3,7 +3,7 @@
 
 CHECKS_DIR ?= build/checks
 
-check-inside-watch:
+check-inside-watch: build/load_hold/src/applied
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/inside_watch.txt
 	THREADS=$(THREADS) WORK_DIR=$(CHECKS_DIR)/inside_watch scripts/inside_watch.sh > $(CHECKS_DIR)/inside_watch.txt 2>&1; \

@@ -4,12 +4,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-design=designs/fdg_top.json
+# the top as delivered, the load-hold ECO's copy of the RTL and bench
+design=${DESIGN:-designs/fdg_top_load_hold.json}
 work=${WORK_DIR:-build/checks/inside_watch}
 threads=${THREADS:-4}
 run_seconds=${RUN_SECONDS:-120}
 models="tb/models/fakeram_256x64.v tests/models/ICGx1_ASAP7_75t_L.v"
-bench="tb/fdg_tb.sv tests/inside_watch.sv"
 
 for tool in verilator make python3 timeout; do
   command -v $tool > /dev/null || { echo "inside-watch: $tool not found"; exit 1; }
@@ -19,7 +19,9 @@ rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))[
   exit 1
 }
 
-# the bench's own tests, of which kinds drives the lone tile and workload spends credits
+# the bench's own tests and cases, of which kinds drives the lone tile and workload spends credits
+bench="$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" $design) tests/inside_watch.sv"
+cases=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['bench']['data'][0])" $design)
 tests=$(python3 -c "import json, sys; print(' '.join(arg[6:] for arg in json.load(open(sys.argv[1]))['bench']['plusargs'] if arg.startswith('+test=')))" $design)
 for test in kinds workload; do
   [[ " $tests " == *" $test "* ]] || { echo "inside-watch: $test is not among the bench tests of $design"; exit 1; }
@@ -28,7 +30,7 @@ for file in $rtl $models $bench; do
   [ -f $file ] || { echo "inside-watch: $file not found"; exit 1; }
 done
 for test in $tests; do
-  [ -f tests/cases/${test}_core.hex ] || { echo "inside-watch: no case $test"; exit 1; }
+  [ -f $cases/${test}_core.hex ] || { echo "inside-watch: no case $test in $cases"; exit 1; }
 done
 
 echo "inside-watch: RTL from $design, models $models, bench $bench"

@@ -168,7 +168,7 @@ if {$level == "fdg_tile"} {
 }
 
 if {$level == "fdg_top"} {
-  read_db [setting TOP_ODB build/fdg_top/7_eco.odb]
+  read_db [setting TOP_ODB build/load_hold/fdg_top/7_eco.odb]
   view_units
   source $platform_dir/setRC.tcl
   # The platform gives M8 and M9 no resistance, as in the top's flow setup.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# both grades of every level to GDS, the signoff command on each, then the
+# both grades of every level to GDS, the load-hold ECO on each grade's top,
+# the signoff command on the tile and on the ECO's top of each grade, then the
 # project's own checks; each step runs even when an earlier one failed, and
 # the design is signed off only when all four configurations give SIGNOFF
 # PASS and every check passes. Steps that do not depend on each other run
@@ -16,6 +17,9 @@ mkdir -p $out/steps
 # the top is built with the routed tile's views from its floorplan on, in
 # every make call, since a call without it would floorplan the top again
 export TOP_TILE_VIEWS=routed
+
+# the load-hold ECO's folder, each grade's delivered top
+eco=build/load_hold
 
 step() {
   local name=$1
@@ -50,9 +54,10 @@ run_start=$SECONDS
 step sources make check-fast-grade-sources
 step tile_build make THREADS=$threads tile tile-eco tile-views tile-route-picture
 
-# the standard top, and beside it the tile's sign-off and the fast tile
+# the standard top and its ECO, and beside them the tile's sign-off and the fast tile
 standard_top() {
-  step top_build make THREADS=$threads top top-eco handoff-standard
+  step top_build make THREADS=$threads top top-eco
+  step load_hold_build make THREADS=$threads load-hold-synth load-hold-standard handoff-standard
 }
 tiles() {
   step tile_signoff signoff_pass $out/tile.signoff signoff/fdg_tile.toml -j $side
@@ -63,19 +68,22 @@ standard_top &
 tiles &
 wait
 
-# the fast top, and beside it the standard top's sign-off and checks
+# the fast top and its ECO, and beside them the standard top's sign-off and checks
 fast_top() {
-  step g1200_top_build make THREADS=$threads g1200-top handoff-g1200
-  step g1200_top_signoff signoff_pass $out/top_g1200.signoff signoff/fdg_top_g1200.toml -j $side
+  step g1200_top_build make THREADS=$threads g1200-top
+  step g1200_load_hold_build make THREADS=$threads load-hold-g1200 handoff-g1200
+  step g1200_top_signoff signoff_pass $out/top_g1200.signoff signoff/fdg_top_g1200_load_hold.toml -j $side
 }
 standard_checks() {
-  step top_signoff signoff_pass $out/top.signoff signoff/fdg_top.toml -j $side
+  step top_signoff signoff_pass $out/top.signoff signoff/fdg_top_load_hold.toml -j $side
   step reset_x make check-reset-x
   step inside_watch make THREADS=$side check-inside-watch
   step fifo make check-fifo
-  step scan make THREADS=$side check-scan
-  step latency make check-latency LOG=build/signoff/fdg_top/bench/run.test=workload.log
-  step slvt make check-slvt
+  step scan_tile make THREADS=$side check-scan LEVEL=fdg_tile
+  step scan_top make THREADS=$side check-scan LEVEL=fdg_top NETLIST=$eco/fdg_top/7_eco.v
+  step latency make check-latency LOG=build/signoff/fdg_top_load_hold/bench/run.test=workload.log
+  step slvt_tile make check-slvt LEVEL=fdg_tile
+  step slvt_top env DATABASE=$eco/fdg_top/7_eco.odb make check-slvt LEVEL=fdg_top
   step flat_timing make -k -j 2 THREADS=2 flat-timing
   step skew make check-skew
   step idle_power make THREADS=$side check-idle-power
@@ -85,9 +93,11 @@ standard_checks() {
   for level in fdg_tile fdg_top; do
     step floorplan_$level env LEVEL=$level DATABASE=build/$level/3_place.odb \
       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-    step layout_$level env LEVEL=$level DATABASE=build/$level/7_eco.odb \
-      openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   done
+  step layout_fdg_tile env LEVEL=fdg_tile DATABASE=build/fdg_tile/7_eco.odb \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step layout_fdg_top env LEVEL=fdg_top DATABASE=$eco/fdg_top/7_eco.odb \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 }
 fast_top &
 standard_checks &
@@ -96,23 +106,24 @@ wait
 # the fast grade's own checks, its reports under build/g1200/checks
 fast=build/g1200
 step g1200_scan_tile make THREADS=$threads check-scan LEVEL=fdg_tile NETLIST=$fast/fdg_tile/7_eco.v
-step g1200_scan_top make THREADS=$threads check-scan LEVEL=fdg_top NETLIST=$fast/fdg_top/7_eco.v
-step g1200_latency make check-latency CHECKS_DIR=$fast/checks LOG=build/signoff/fdg_top_g1200/bench/run.test=workload.log
-for level in fdg_tile fdg_top; do
-  step g1200_slvt_$level env DATABASE=$fast/$level/7_eco.odb make check-slvt CHECKS_DIR=$fast/checks LEVEL=$level
-  step g1200_layout_$level env LEVEL=$level DATABASE=$fast/$level/7_eco.odb \
+step g1200_scan_top make THREADS=$threads check-scan LEVEL=fdg_top NETLIST=$eco/g1200/fdg_top/7_eco.v
+step g1200_latency make check-latency CHECKS_DIR=$fast/checks LOG=build/signoff/fdg_top_g1200_load_hold/bench/run.test=workload.log
+for database in $fast/fdg_tile/7_eco.odb $eco/g1200/fdg_top/7_eco.odb; do
+  level=$(basename $(dirname $database))
+  step g1200_slvt_$level env DATABASE=$database make check-slvt CHECKS_DIR=$fast/checks LEVEL=$level
+  step g1200_layout_$level env LEVEL=$level DATABASE=$database \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 done
 step g1200_flat_timing make -k -j 2 THREADS=$side flat-timing-g1200
 step g1200_skew make check-skew-g1200
-step g1200_idle_power env PERIOD_NS=0.8333 TOP_NETLIST=$fast/fdg_top/7_eco.v TOP_SPEF=$fast/fdg_top/7_eco.spef \
+step g1200_idle_power env PERIOD_NS=0.8333 TOP_NETLIST=$eco/g1200/fdg_top/7_eco.v TOP_SPEF=$eco/g1200/fdg_top/7_eco.spef \
   TILE_NETLIST=$fast/fdg_tile/7_eco.v TILE_SPEF=$fast/fdg_tile/7_eco.spef TILE_LIB=$fast/fdg_tile/routed/fdg_tile_tt.lib \
   POWER_TOP_SDC=constraints/g1200/fdg_top.func.sdc POWER_TILE_SDC=constraints/g1200/fdg_tile.func.sdc \
   make THREADS=$threads check-idle-power CHECKS_DIR=$fast/checks
 step g1200_ir_levels env POWER_DIR=$fast/checks/idle_power WORK_DIR=$fast/checks/ir_levels \
-  TILE_LIB=$fast/fdg_tile/routed/fdg_tile_tt.lib TILE_ODB=$fast/fdg_tile/7_eco.odb TOP_ODB=$fast/fdg_top/7_eco.odb \
+  TILE_LIB=$fast/fdg_tile/routed/fdg_tile_tt.lib TILE_ODB=$fast/fdg_tile/7_eco.odb TOP_ODB=$eco/g1200/fdg_top/7_eco.odb \
   make THREADS=$threads check-ir-levels
-step g1200_pin_alignment make check-pin-alignment CHECKS_DIR=$fast/checks PIN_DATABASE=$fast/fdg_top/7_eco.odb
+step g1200_pin_alignment make check-pin-alignment CHECKS_DIR=$fast/checks PIN_DATABASE=$eco/g1200/fdg_top/7_eco.odb
 step g1200_lef_tile ${PYTHON_EXE:-python3} scripts/check_lef_equal.py build/fdg_tile/routed/fdg_tile.lef $fast/fdg_tile/routed/fdg_tile.lef
 step g1200_lef_top ${PYTHON_EXE:-python3} scripts/check_lef_equal.py build/handoff/fdg_top.lef build/handoff/g1200/fdg_top.lef
 step g1200_handoff make check-handoff-g1200

@@ -1,0 +1,178 @@
+# load-hold ECO on a routed top, its edit. Records behind a counting load end
+# wait at the dispatcher's decode stage until the load is complete and the
+# load turn in flight has ended, so each row's push becomes push && !hold,
+# with hold = load_counting || (load_complete && load_turn_busy).
+#
+# Synthesis built each push and some of their inverses in gates of their
+# own, which the net list POINTS gives (scripts/load_hold_nets.py). Each such
+# gate takes the hold term as one more input, an AND the clear term and an
+# OR the hold, as its wider twin in the same place; a gate that has no wider
+# twin gets a two-input gate behind it. The hold term is new logic from the
+# registers that the RTL names.
+#
+# START and START_SPEF name the grade's routed database and extraction, SDC_DIR
+# its constraints, OUT the edited database.
+set flow_corners {ss tt ff}
+source flow/fdg_top/setup.tcl
+source flow/fdg_top/clock.tcl
+source flow/lib/eco.tcl
+source flow/lib/grade.tcl
+
+set start $::env(START)
+set start_spef $::env(START_SPEF)
+set sdc_dir $::env(SDC_DIR)
+set out $::env(OUT)
+file mkdir [file dirname $out]
+
+read_db $start
+top_settings
+set ::clock_tree_built 1
+foreach corner $flow_corners {
+  read_spef -corner $corner $start_spef
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+set masters [instance_masters]
+set pins_before [net_pins]
+remove_fillers
+read_constraints $sdc_dir/fdg_top.func.sdc
+report_setup "load hold start func"
+report_hold "load hold start func"
+
+set block [ord::get_db_block]
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "load hold: no master $name"
+  }
+  return $found
+}
+
+# a name as the netlist gives it, or with its brackets escaped as the
+# database may keep them
+proc find_inst {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [[ord::get_db_block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "load hold: no instance $name"
+}
+
+proc register_output {name} {
+  set inst [find_inst $name]
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "load hold: $name/QN is not connected"
+  }
+  return $net
+}
+
+# the mean position of the cells on a list of nets, for a new cell's start
+proc centre_of {nets} {
+  set x 0
+  set y 0
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  return [list [expr {$x / max(1, $count)}] [expr {$y / max(1, $count)}]]
+}
+
+proc new_cell {master_name name location connections} {
+  set inst [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  puts "load hold: $name ($master_name)"
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# hold term
+set counting [register_output u_dispatcher.load_counting_reg]
+set complete [register_output load_complete_reg]
+set turn_count [lmap bit {0 1 2 3 4} {register_output u_sequencer.turn_count\[$bit\]_reg}]
+set kind_low [register_output u_sequencer.seq_kind\[0\]_reg]
+set kind_high [register_output u_sequencer.seq_kind\[1\]_reg]
+set sources [concat $counting $complete $turn_count $kind_low $kind_high]
+set location [centre_of $sources]
+
+set turn_idle [new_net eco_load_hold_turn_idle]
+new_cell AND5x1_ASAP7_75t_L eco_load_hold_turn_idle $location \
+  [list A [lindex $turn_count 0] B [lindex $turn_count 1] C [lindex $turn_count 2] D [lindex $turn_count 3] E [lindex $turn_count 4] Y $turn_idle]
+set kind_high_q [new_net eco_load_hold_kind]
+new_cell INVx1_ASAP7_75t_L eco_load_hold_kind $location [list A $kind_high Y $kind_high_q]
+set no_turn [new_net eco_load_hold_no_turn]
+new_cell OR4x1_ASAP7_75t_L eco_load_hold_no_turn $location \
+  [list A $complete B $turn_idle C $kind_low D $kind_high_q Y $no_turn]
+set clear [new_net eco_load_hold_clear]
+new_cell AND2x2_ASAP7_75t_L eco_load_hold_clear $location [list A $no_turn B $counting Y $clear]
+set hold [new_net eco_load_hold]
+new_cell INVx1_ASAP7_75t_L eco_load_hold $location [list A $clear Y $hold]
+
+# the push gates
+set handle [open $::env(POINTS)]
+set points [split [string trim [read $handle]] \n]
+close $handle
+set changed {}
+foreach point $points {
+  lassign $point name pin net_name kind
+  set inst [find_inst $name]
+  set output [[$inst findITerm $pin] getNet]
+  if {$output eq "NULL" || [$output getName] ne $net_name} {
+    error "load hold: $name/$pin does not drive $net_name"
+  }
+  set extra [expr {$kind eq "and" ? $clear : $hold}]
+  set old [[$inst getMaster] getName]
+  set twin ""
+  if {[regexp {^(AND|OR)([2-4])(x\w+_ASAP7_75t_S?L)$} $old all family inputs rest]} {
+    set twin $family[expr {$inputs + 1}]$rest
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+      set twin ""
+    }
+  }
+  if {$twin ne ""} {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set new_pin [lindex {A B C D E} $inputs]
+    lappend connections $new_pin $extra
+    set location [$inst getLocation]
+    odb::dbInst_destroy $inst
+    new_cell $twin $name $location $connections
+    lappend changed $name
+  } else {
+    set before [new_net ${net_name}_eco_load_hold]
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $before
+    set gate [expr {$kind eq "and" ? "AND2x2_ASAP7_75t_L" : "OR2x2_ASAP7_75t_L"}]
+    new_cell $gate ${name}_eco_load_hold [centre_of [list $output]] [list A $before B $extra Y $output]
+  }
+}
+global_connect
+puts "load hold: [llength $points] push gates changed, [llength $changed] as their wider twins"
+
+report_setup "load hold edited func"
+report_hold "load hold edited func"
+write_held_views $masters $pins_before [file rootname $out]

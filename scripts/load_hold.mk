@@ -1,0 +1,102 @@
+# load-hold ECO on the signed-off top of each grade. The frozen RTL, model
+# and bench are copied with eco/load_hold.patch applied, the patched model
+# writes the ECO's bench case in the copy, and the copy is synthesized for
+# the equivalence proof. The edit (flow/fdg_top/load_hold_eco.tcl)
+# runs on each grade's routed top, its nets are routed with every other net
+# held (flow/lib/held_route.tcl), and the result is filled and extracted.
+
+LOAD_HOLD := build/load_hold
+LOAD_HOLD_SRC := $(LOAD_HOLD)/src
+LOAD_HOLD_FROZEN := $(sort $(TOP_RTL) $(wildcard tb/*.sv model/*.py tests/cases/*))
+
+.PHONY: load-hold load-hold-sources load-hold-synth load-hold-standard load-hold-g1200
+load-hold: load-hold-standard load-hold-g1200
+load-hold-sources: $(LOAD_HOLD_SRC)/applied
+load-hold-synth: $(LOAD_HOLD)/fdg_top/1_synth.v
+
+$(LOAD_HOLD_SRC)/applied: $(call content,load_hold_sources,$(LOAD_HOLD_FROZEN) $(TOP_RTL_LIST) eco/load_hold.patch)
+	rm -rf $(LOAD_HOLD_SRC)
+	mkdir -p $(LOAD_HOLD_SRC)
+	cp -r rtl tb model tests $(LOAD_HOLD_SRC)/
+	patch -f -s -p1 --no-backup-if-mismatch -d $(LOAD_HOLD_SRC) < eco/load_hold.patch
+	cd $(LOAD_HOLD_SRC) && $(PYTHON_EXE) model/make_cases.py loadhold > make_cases.log
+	cat $(TOP_RTL_LIST) | sed 's|^rtl/|$(LOAD_HOLD_SRC)/rtl/|' > $(LOAD_HOLD_SRC)/rtl.f
+	touch $@
+
+$(LOAD_HOLD)/fdg_top/1_synth.v: $(LOAD_HOLD_SRC)/applied $(call content,load_hold_synth,flow/fdg_top/synth.tcl) $(LIBERTY_DIR)/copied
+	mkdir -p $(LOAD_HOLD)/fdg_top/logs $(LOAD_HOLD)/fdg_top/reports
+	SRAM_LIB=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib RTL_LIST=$(LOAD_HOLD_SRC)/rtl.f NETLIST=$(LOAD_HOLD)/fdg_top/1_synth.new.v \
+	  yosys -c flow/fdg_top/synth.tcl > $(LOAD_HOLD)/fdg_top/logs/1_synth.log 2>&1 || { tail -30 $(LOAD_HOLD)/fdg_top/logs/1_synth.log; exit 1; }
+	mv $(LOAD_HOLD)/fdg_top/1_synth.new.v $@
+
+# the gates of the frozen netlist that carry the pushes
+$(LOAD_HOLD)/push_nets.txt: $(TOP)/1_synth.v scripts/load_hold_nets.py $(LIBERTY_DIR)/copied
+	mkdir -p $(LOAD_HOLD)
+	$(PYTHON_EXE) scripts/load_hold_nets.py $< $(LIBERTY_DIR) $@
+
+# One grade's rules. Arguments: target suffix, the grade's routed top, the
+# ECO's folder, the constraints' folder, the tile's folder.
+define load_hold_grade
+LOAD_HOLD$(1)_TILE_VIEWS := $(5)/routed/fdg_tile.lef $(foreach corner,ss tt ff,$(5)/routed/fdg_tile_$(corner).lib)
+LOAD_HOLD$(1)_ENV := $$(call tile_views,$$(LOAD_HOLD$(1)_TILE_VIEWS))
+LOAD_HOLD$(1)_SDC := $(4)/fdg_top.func.sdc $(4)/fdg_top.shift.sdc
+
+load-hold$(1): $(3)/7_eco.gds $(3)/reports/held_wires.txt $(3)/7_eco.png
+
+$(3)/7_eco_repaired.odb: $(2)/7_eco.odb $(2)/7_eco.spef $(LOAD_HOLD)/push_nets.txt $$(LOAD_HOLD$(1)_TILE_VIEWS) \
+  $$(call content,load_hold$(1)_edit,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_eco.tcl $$(LOAD_HOLD$(1)_SDC))
+	mkdir -p $(3)/logs $(3)/reports
+	start=$$$$(date +%s); \
+	$$(LOAD_HOLD$(1)_ENV) START=$(2)/7_eco.odb START_SPEF=$(2)/7_eco.spef SDC_DIR=$(4) POINTS=$(LOAD_HOLD)/push_nets.txt \
+	  OUT=$$@ REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_edit.log flow/fdg_top/load_hold_eco.tcl > /dev/null \
+	  || { tail -30 $(3)/logs/7_eco_edit.log; exit 1; }; \
+	echo "load hold edit: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_edit.time
+
+$(3)/7_eco_held_routed.def: $(3)/7_eco_repaired.odb flow/lib/held_route.tcl
+	start=$$$$(date +%s); rm -f $(3)/7_eco_released.txt; \
+	for round in 1 2 3; do \
+	  LEFS=$(5)/routed/fdg_tile.lef HELD_DEF=$(3)/7_eco_repaired_held.def ROUTED_DEF=$$@ RELEASED=$(3)/7_eco_released.txt \
+	    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" REPORT_DIR=$(3)/reports \
+	    $$(OPENROAD) -log $(3)/logs/7_eco_route_$$$$round.log flow/lib/held_route.tcl > /dev/null; \
+	  status=$$$$?; test $$$$status -eq 3 || break; \
+	done; \
+	test $$$$status -eq 0 || { tail -30 $(3)/logs/7_eco_route_$$$$round.log; exit 1; }; \
+	touch $(3)/7_eco_released.txt; \
+	cat $(3)/7_eco_repaired.touched $(3)/7_eco_released.txt > $(3)/7_eco_rerouted.txt; \
+	echo "load hold route: $$$$(($$$$(date +%s) - start)) s, $$$$round rounds" | tee $(3)/reports/7_eco_route.time
+
+$(3)/7_eco_routed.def: $(3)/7_eco_held_routed.def scripts/splice_def.py scripts/def_nets.py
+	$$(PYTHON_EXE) scripts/splice_def.py $(3)/7_eco_repaired.def $$< $(3)/7_eco_rerouted.txt $$@
+
+$(3)/7_eco.odb: $(3)/7_eco_routed.def \
+  $$(call content,load_hold$(1)_final,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_final.tcl $$(LOAD_HOLD$(1)_SDC))
+	start=$$$$(date +%s); \
+	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_final.log \
+	  flow/fdg_top/load_hold_final.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_final.log; exit 1; }; \
+	echo "load hold final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_final.time
+
+$(3)/7_eco.def $(3)/7_eco.v $(3)/7_eco.spef: $(3)/7_eco.odb ;
+
+$(3)/reports/held_wires.txt: $(2)/7_eco.def $(3)/7_eco.def scripts/check_held_wires.py scripts/def_nets.py
+	$$(PYTHON_EXE) scripts/check_held_wires.py $(2)/7_eco.def $(3)/7_eco.def $(3)/7_eco_rerouted.txt > $$@.tmp; \
+	  status=$$$$?; cat $$@.tmp; test $$$$status -eq 0 && mv $$@.tmp $$@
+
+$(3)/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt $(5)/routed/fdg_tile.lef
+	mkdir -p $(3)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ --reference-dir $$(abspath $(3)) \
+	  --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $$(PLATFORM_DIR)/lef/fakeram_256x64.lef $$(abspath $(5)/routed/fdg_tile.lef)
+
+$(3)/7_eco.gds: $(3)/7_eco.def $(3)/klayout.lyt $(5)/7_eco.gds
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=fdg_top -rd in_def=$$(abspath $$<) \
+	  -rd in_files="$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $$(abspath $(5)/7_eco.gds)" \
+	  -rd seal_file= -rd out_file=$$(abspath $$@) -rd tech_file=$$(abspath $(3)/klayout.lyt) -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(3)/logs/7_eco_gds.log 2>&1 || { tail -30 $(3)/logs/7_eco_gds.log; exit 1; }
+
+$(3)/7_eco.png: $(3)/7_eco.odb flow/fdg_top/layout_picture.tcl
+	DATABASE=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -log $(3)/logs/7_eco_picture.log \
+	  flow/fdg_top/layout_picture.tcl > /dev/null
+endef
+
+$(eval $(call load_hold_grade,-standard,$(TOP),$(LOAD_HOLD)/fdg_top,constraints,build/fdg_tile))
+$(eval $(call load_hold_grade,-g1200,$(G1200_TOP),$(LOAD_HOLD)/g1200/fdg_top,constraints/g1200,$(G1200_TILE)))
