@@ -35,7 +35,8 @@ $(LOAD_HOLD)/push_nets.txt: $(TOP)/1_synth.v scripts/load_hold_nets.py $(LIBERTY
 	$(PYTHON_EXE) scripts/load_hold_nets.py $< $(LIBERTY_DIR) $@
 
 # One grade's rules. Arguments: target suffix, the grade's routed top, the
-# ECO's folder, the constraints' folder, the tile's folder.
+# ECO's folder, the constraints' folder, the tile's folder, the setup margin
+# (ps) of the grade's own repairs.
 define load_hold_grade
 LOAD_HOLD$(1)_TILE_VIEWS := $(5)/routed/fdg_tile.lef $(foreach corner,ss tt ff,$(5)/routed/fdg_tile_$(corner).lib)
 LOAD_HOLD$(1)_ENV := $$(call tile_views,$$(LOAD_HOLD$(1)_TILE_VIEWS))
@@ -48,7 +49,7 @@ $(3)/7_eco_repaired.odb: $(2)/7_eco.odb $(2)/7_eco.spef $(LOAD_HOLD)/push_nets.t
 	mkdir -p $(3)/logs $(3)/reports
 	start=$$$$(date +%s); \
 	$$(LOAD_HOLD$(1)_ENV) START=$(2)/7_eco.odb START_SPEF=$(2)/7_eco.spef SDC_DIR=$(4) POINTS=$(LOAD_HOLD)/push_nets.txt \
-	  OUT=$$@ REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_edit.log flow/fdg_top/load_hold_eco.tcl > /dev/null \
+	  MARGIN=$(6) OUT=$$@ REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_edit.log flow/fdg_top/load_hold_eco.tcl > /dev/null \
 	  || { tail -30 $(3)/logs/7_eco_edit.log; exit 1; }; \
 	echo "load hold edit: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_edit.time
 
@@ -98,5 +99,5 @@ $(3)/7_eco.png: $(3)/7_eco.odb flow/fdg_top/layout_picture.tcl
 	  flow/fdg_top/layout_picture.tcl > /dev/null
 endef
 
-$(eval $(call load_hold_grade,-standard,$(TOP),$(LOAD_HOLD)/fdg_top,constraints,build/fdg_tile))
-$(eval $(call load_hold_grade,-g1200,$(G1200_TOP),$(LOAD_HOLD)/g1200/fdg_top,constraints/g1200,$(G1200_TILE)))
+$(eval $(call load_hold_grade,-standard,$(TOP),$(LOAD_HOLD)/fdg_top,constraints,build/fdg_tile,15))
+$(eval $(call load_hold_grade,-g1200,$(G1200_TOP),$(LOAD_HOLD)/g1200/fdg_top,constraints/g1200,$(G1200_TILE),$(G1200_TOP_MARGIN)))

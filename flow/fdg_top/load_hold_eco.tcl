@@ -11,7 +11,7 @@
 # registers that the RTL names.
 #
 # START and START_SPEF name the grade's routed database and extraction, SDC_DIR
-# its constraints, OUT the edited database.
+# its constraints, MARGIN its setup margin (ps), OUT the edited database.
 set flow_corners {ss tt ff}
 source flow/fdg_top/setup.tcl
 source flow/fdg_top/clock.tcl
@@ -175,4 +175,25 @@ puts "load hold: [llength $points] push gates changed, [llength $changed] as the
 
 report_setup "load hold edited func"
 report_hold "load hold edited func"
+
+# The push gates sit on the dispatcher's paths, the top's worst. Paths left
+# under the grade's repair margin at SS swap their cells to SLVT twins, which
+# changes no wire, and hold is repaired in either mode only below zero.
+set margin $::env(MARGIN)
+report_setup_classes "load hold edited" ss $margin 10
+if {[worst_slack max] < $margin} {
+  swap_paths_to_slvt ss $margin
+  report_setup_classes "load hold swapped" ss $margin 10
+}
+set delay_cells 0
+foreach mode {shift func} {
+  read_constraints $sdc_dir/fdg_top.$mode.sdc
+  if {[worst_slack min] < 0} {
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+    pad_hold_endpoints
+  }
+  report_hold "load hold repaired $mode"
+}
+report_setup "load hold repaired func"
+report_flavours "load hold repaired"
 write_held_views $masters $pins_before [file rootname $out]
