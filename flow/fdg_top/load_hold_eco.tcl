@@ -40,6 +40,7 @@ remove_fillers
 read_constraints $sdc_dir/fdg_top.func.sdc
 report_setup "load hold start func"
 report_hold "load hold start func"
+set start_worst [worst_slack max]
 
 set block [ord::get_db_block]
 
@@ -176,10 +177,12 @@ puts "load hold: [llength $points] push gates changed, [llength $changed] as the
 report_setup "load hold edited func"
 report_hold "load hold edited func"
 
-# The push gates sit on the dispatcher's paths, the top's worst. Paths left
-# under the grade's repair margin at SS swap their cells to SLVT twins, which
-# changes no wire, and hold is repaired in either mode only below zero.
-set margin $::env(MARGIN)
+# The push gates sit on the dispatcher's paths, the top's worst. Where the
+# edit leaves a path under both the grade's repair margin and the start's
+# worst slack at SS, the cells of such paths swap to their SLVT twins, which
+# changes no wire; paths that were under the margin before are left as they
+# were. Hold is repaired in either mode only below zero.
+set margin [expr {min($::env(MARGIN), $start_worst)}]
 report_setup_classes "load hold edited" ss $margin 10
 if {[worst_slack max] < $margin} {
   swap_paths_to_slvt ss $margin
