@@ -174,16 +174,34 @@ foreach point $points {
 global_connect
 puts "load hold: [llength $points] push gates changed, [llength $changed] as their wider twins"
 
+# The nets of a replaced gate lose their parasitics with the old cell, which
+# left the timing below blind to the slower twin (an OR5 on row B's inverse
+# push read 9.5 ps slower only after routing), so the start's extraction is
+# read again.
+foreach corner $flow_corners {
+  read_spef -corner $corner $start_spef
+}
 report_setup "load hold edited func"
 report_hold "load hold edited func"
 
 # The push gates sit on the dispatcher's paths, the top's worst. Where the
 # edit leaves a path under both the grade's repair margin and the start's
-# worst slack at SS, the cells of such paths swap to their SLVT twins, which
-# changes no wire; paths that were under the margin before are left as they
-# were. Hold is repaired in either mode only below zero.
+# worst slack at SS, the wider twin on it swaps to its SLVT twin first, and
+# then the cells of any path still under swap to theirs; no wire changes.
+# Paths that were under the margin before are left as they were. Hold is
+# repaired in either mode only below zero.
 set margin [expr {min($::env(MARGIN), $start_worst)}]
 report_setup_classes "load hold edited" ss $margin 10
+foreach name $changed {
+  set path [lindex [find_timing_paths -path_delay max -scenes ss -through [get_pins $name/Y] -sort_by_slack] 0]
+  set inst [find_inst $name]
+  set twin [slvt_twin [[$inst getMaster] getName]]
+  if {$path ne "" && [get_property $path slack] < $margin && $twin ne ""} {
+    $inst swapMaster $twin
+    puts "load hold: $name to [$twin getName], [format %.1f [get_property $path slack]] ps through it"
+  }
+}
+report_setup_classes "load hold twins" ss $margin 10
 if {[worst_slack max] < $margin} {
   swap_paths_to_slvt ss $margin
   report_setup_classes "load hold swapped" ss $margin 10
