@@ -929,6 +929,31 @@ grade's ECO has a sign-off configuration of its own (``signoff/fdg_top_load_hold
 ports, pins, pin order, outline and clock tree, and its equivalence is proved against the synthesis
 of the patched RTL.
 
+The wider gates are slower. Row B's inverse push, an OR4x1 before, took 9.5 ps more as an OR5x1
+in the standard grade, so where a wider twin leaves its path under the lower of the grade's repair
+margin and the start's worst slack, it takes its SLVT twin. In the fast grade two of the three
+push gates were SLVT cells already, and none needed the swap.
+
+.. list-table:: Load-hold ECO (figures of runs/16, the flow's reports)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - cells added, swapped for a wider twin
+     - 5, 3 (one of them SLVT)
+     - 5, 3 (two SLVT as before)
+   * - nets routed again, of 24,701 and 24,708
+     - 26 (one held net released)
+     - 26 (one held net released)
+   * - setup at SS, start and routed
+     - +14.9 ps, +14.9 ps
+     - +20.0 ps, +20.0 ps
+   * - hold at FF, start and routed
+     - +9.5 ps, +9.4 ps
+     - +10.1 ps, +10.1 ps
+
 Cell flavours
 -------------
 

@@ -53,21 +53,26 @@ $(3)/7_eco_repaired.odb: $(2)/7_eco.odb $(2)/7_eco.spef $(LOAD_HOLD)/push_nets.t
 	  || { tail -30 $(3)/logs/7_eco_edit.log; exit 1; }; \
 	echo "load hold edit: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_edit.time
 
-$(3)/7_eco_held_routed.def: $(3)/7_eco_repaired.odb flow/lib/held_route.tcl
+# Rounds of routing with every other net held, each spliced into the
+# repaired DEF and checked: a held net that the router could not avoid, or
+# that the rule check finds too close to a touched net, is released and
+# routed in the next round.
+$(3)/7_eco_routed.def: $(3)/7_eco_repaired.odb flow/lib/held_route.tcl flow/lib/held_drc.tcl scripts/splice_def.py scripts/def_nets.py
 	start=$$$$(date +%s); rm -f $(3)/7_eco_released.txt; \
-	for round in 1 2 3; do \
-	  LEFS=$(5)/routed/fdg_tile.lef HELD_DEF=$(3)/7_eco_repaired_held.def ROUTED_DEF=$$@ RELEASED=$(3)/7_eco_released.txt \
-	    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" REPORT_DIR=$(3)/reports \
-	    $$(OPENROAD) -log $(3)/logs/7_eco_route_$$$$round.log flow/lib/held_route.tcl > /dev/null; \
+	for round in 1 2 3 4 5 6; do \
+	  LEFS=$(5)/routed/fdg_tile.lef HELD_DEF=$(3)/7_eco_repaired_held.def ROUTED_DEF=$(3)/7_eco_held_routed.def \
+	    RELEASED=$(3)/7_eco_released.txt SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
+	    REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_route_$$$$round.log flow/lib/held_route.tcl > /dev/null; \
+	  status=$$$$?; test $$$$status -eq 3 && continue; test $$$$status -eq 0 || break; \
+	  touch $(3)/7_eco_released.txt; \
+	  cat $(3)/7_eco_repaired.touched $(3)/7_eco_released.txt > $(3)/7_eco_rerouted.txt; \
+	  $$(PYTHON_EXE) scripts/splice_def.py $(3)/7_eco_repaired.def $(3)/7_eco_held_routed.def $(3)/7_eco_rerouted.txt $$@ || { status=1; break; }; \
+	  LEFS=$(5)/routed/fdg_tile.lef ROUTED_DEF=$$@ TOUCHED=$(3)/7_eco_rerouted.txt RELEASED=$(3)/7_eco_released.txt \
+	    REPORT=$(3)/reports/held_drc_$$$$round.rpt $$(OPENROAD) -log $(3)/logs/7_eco_drc_$$$$round.log flow/lib/held_drc.tcl > /dev/null; \
 	  status=$$$$?; test $$$$status -eq 3 || break; \
 	done; \
-	test $$$$status -eq 0 || { tail -30 $(3)/logs/7_eco_route_$$$$round.log; exit 1; }; \
-	touch $(3)/7_eco_released.txt; \
-	cat $(3)/7_eco_repaired.touched $(3)/7_eco_released.txt > $(3)/7_eco_rerouted.txt; \
+	test $$$$status -eq 0 || { rm -f $$@; tail -30 $(3)/logs/7_eco_route_$$$$round.log $(3)/logs/7_eco_drc_$$$$round.log 2>/dev/null; exit 1; }; \
 	echo "load hold route: $$$$(($$$$(date +%s) - start)) s, $$$$round rounds" | tee $(3)/reports/7_eco_route.time
-
-$(3)/7_eco_routed.def: $(3)/7_eco_held_routed.def scripts/splice_def.py scripts/def_nets.py
-	$$(PYTHON_EXE) scripts/splice_def.py $(3)/7_eco_repaired.def $$< $(3)/7_eco_rerouted.txt $$@
 
 $(3)/7_eco.odb: $(3)/7_eco_routed.def \
   $$(call content,load_hold$(1)_final,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_final.tcl $$(LOAD_HOLD$(1)_SDC))

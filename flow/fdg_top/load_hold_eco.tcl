@@ -106,7 +106,7 @@ proc new_net {name} {
   return $net
 }
 
-# hold term
+# hold term; cells and nets take different names, which a netlist needs
 set counting [register_output u_dispatcher.load_counting_reg]
 set complete [register_output load_complete_reg]
 set turn_count [lmap bit {0 1 2 3 4} {register_output u_sequencer.turn_count\[$bit\]_reg}]
@@ -116,17 +116,17 @@ set sources [concat $counting $complete $turn_count $kind_low $kind_high]
 set location [centre_of $sources]
 
 set turn_idle [new_net eco_load_hold_turn_idle]
-new_cell AND5x1_ASAP7_75t_L eco_load_hold_turn_idle $location \
+new_cell AND5x1_ASAP7_75t_L eco_load_hold_gate_turn_idle $location \
   [list A [lindex $turn_count 0] B [lindex $turn_count 1] C [lindex $turn_count 2] D [lindex $turn_count 3] E [lindex $turn_count 4] Y $turn_idle]
 set kind_high_q [new_net eco_load_hold_kind]
-new_cell INVx1_ASAP7_75t_L eco_load_hold_kind $location [list A $kind_high Y $kind_high_q]
+new_cell INVx1_ASAP7_75t_L eco_load_hold_gate_kind $location [list A $kind_high Y $kind_high_q]
 set no_turn [new_net eco_load_hold_no_turn]
-new_cell OR4x1_ASAP7_75t_L eco_load_hold_no_turn $location \
+new_cell OR4x1_ASAP7_75t_L eco_load_hold_gate_no_turn $location \
   [list A $complete B $turn_idle C $kind_low D $kind_high_q Y $no_turn]
 set clear [new_net eco_load_hold_clear]
-new_cell AND2x2_ASAP7_75t_L eco_load_hold_clear $location [list A $no_turn B $counting Y $clear]
+new_cell AND2x2_ASAP7_75t_L eco_load_hold_gate_clear $location [list A $no_turn B $counting Y $clear]
 set hold [new_net eco_load_hold]
-new_cell INVx1_ASAP7_75t_L eco_load_hold $location [list A $clear Y $hold]
+new_cell INVx1_ASAP7_75t_L eco_load_hold_gate_hold $location [list A $clear Y $hold]
 
 # the push gates
 set handle [open $::env(POINTS)]
@@ -168,7 +168,7 @@ foreach point $points {
     [$inst findITerm $pin] disconnect
     [$inst findITerm $pin] connect $before
     set gate [expr {$kind eq "and" ? "AND2x2_ASAP7_75t_L" : "OR2x2_ASAP7_75t_L"}]
-    new_cell $gate ${name}_eco_load_hold [centre_of [list $output]] [list A $before B $extra Y $output]
+    new_cell $gate ${name}_eco_load_hold_gate [centre_of [list $output]] [list A $before B $extra Y $output]
   }
 }
 global_connect
