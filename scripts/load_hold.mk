@@ -1,9 +1,9 @@
 # load-hold ECO on the signed-off top of each grade. The frozen RTL, model
 # and bench are copied with eco/load_hold.patch applied, the patched model
 # writes the ECO's bench case in the copy, and the copy is synthesized for
-# the equivalence proof. The edit (flow/fdg_top/load_hold_eco.tcl)
-# runs on each grade's routed top, its nets are routed with every other net
-# held (flow/lib/held_route.tcl), and the result is filled and extracted.
+# the equivalence proof. The edit (flow/fdg_top/load_hold_eco.tcl) runs on
+# each grade's routed top, and every signal net is then routed again, filled
+# and extracted (flow/fdg_top/load_hold_route.tcl).
 
 LOAD_HOLD := build/load_hold
 LOAD_HOLD_SRC := $(LOAD_HOLD)/src
@@ -42,7 +42,7 @@ LOAD_HOLD$(1)_TILE_VIEWS := $(5)/routed/fdg_tile.lef $(foreach corner,ss tt ff,$
 LOAD_HOLD$(1)_ENV := $$(call tile_views,$$(LOAD_HOLD$(1)_TILE_VIEWS))
 LOAD_HOLD$(1)_SDC := $(4)/fdg_top.func.sdc $(4)/fdg_top.shift.sdc
 
-load-hold$(1): $(3)/7_eco.gds $(3)/reports/held_wires.txt $(3)/7_eco.png
+load-hold$(1): $(3)/7_eco.gds $(3)/7_eco.png
 
 $(3)/7_eco_repaired.odb: $(2)/7_eco.odb $(2)/7_eco.spef $(LOAD_HOLD)/push_nets.txt $$(LOAD_HOLD$(1)_TILE_VIEWS) \
   $$(call content,load_hold$(1)_edit,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_eco.tcl $$(LOAD_HOLD$(1)_SDC))
@@ -53,39 +53,14 @@ $(3)/7_eco_repaired.odb: $(2)/7_eco.odb $(2)/7_eco.spef $(LOAD_HOLD)/push_nets.t
 	  || { tail -30 $(3)/logs/7_eco_edit.log; exit 1; }; \
 	echo "load hold edit: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_edit.time
 
-# Rounds of routing with every other net held, each spliced into the
-# repaired DEF and checked: a held net that the router could not avoid, or
-# that the rule check finds too close to a touched net, is released and
-# routed in the next round.
-$(3)/7_eco_routed.def: $(3)/7_eco_repaired.odb flow/lib/held_route.tcl flow/lib/held_drc.tcl scripts/splice_def.py scripts/def_nets.py
-	start=$$$$(date +%s); rm -f $(3)/7_eco_released.txt; \
-	for round in 1 2 3 4 5 6; do \
-	  LEFS=$(5)/routed/fdg_tile.lef HELD_DEF=$(3)/7_eco_repaired_held.def ROUTED_DEF=$(3)/7_eco_held_routed.def \
-	    RELEASED=$(3)/7_eco_released.txt SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
-	    REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_route_$$$$round.log flow/lib/held_route.tcl > /dev/null; \
-	  status=$$$$?; test $$$$status -eq 3 && continue; test $$$$status -eq 0 || break; \
-	  touch $(3)/7_eco_released.txt; \
-	  cat $(3)/7_eco_repaired.touched $(3)/7_eco_released.txt > $(3)/7_eco_rerouted.txt; \
-	  $$(PYTHON_EXE) scripts/splice_def.py $(3)/7_eco_repaired.def $(3)/7_eco_held_routed.def $(3)/7_eco_rerouted.txt $$@ || { status=1; break; }; \
-	  LEFS=$(5)/routed/fdg_tile.lef ROUTED_DEF=$$@ TOUCHED=$(3)/7_eco_rerouted.txt RELEASED=$(3)/7_eco_released.txt \
-	    REPORT=$(3)/reports/held_drc_$$$$round.rpt $$(OPENROAD) -log $(3)/logs/7_eco_drc_$$$$round.log flow/lib/held_drc.tcl > /dev/null; \
-	  status=$$$$?; test $$$$status -eq 3 || break; \
-	done; \
-	test $$$$status -eq 0 || { rm -f $$@; tail -30 $(3)/logs/7_eco_route_$$$$round.log $(3)/logs/7_eco_drc_$$$$round.log 2>/dev/null; exit 1; }; \
-	echo "load hold route: $$$$(($$$$(date +%s) - start)) s, $$$$round rounds" | tee $(3)/reports/7_eco_route.time
-
-$(3)/7_eco.odb: $(3)/7_eco_routed.def \
-  $$(call content,load_hold$(1)_final,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_final.tcl $$(LOAD_HOLD$(1)_SDC))
+$(3)/7_eco.odb: $(3)/7_eco_repaired.odb \
+  $$(call content,load_hold$(1)_route,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_route.tcl $$(LOAD_HOLD$(1)_SDC))
 	start=$$$$(date +%s); \
-	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_final.log \
-	  flow/fdg_top/load_hold_final.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_final.log; exit 1; }; \
-	echo "load hold final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_final.time
+	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_route.log \
+	  flow/fdg_top/load_hold_route.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_route.log; exit 1; }; \
+	echo "load hold route and final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_route.time
 
 $(3)/7_eco.def $(3)/7_eco.v $(3)/7_eco.spef: $(3)/7_eco.odb ;
-
-$(3)/reports/held_wires.txt: $(2)/7_eco.def $(3)/7_eco.def scripts/check_held_wires.py scripts/def_nets.py
-	$$(PYTHON_EXE) scripts/check_held_wires.py $(2)/7_eco.def $(3)/7_eco.def $(3)/7_eco_rerouted.txt > $$@.tmp; \
-	  status=$$$$?; cat $$@.tmp; test $$$$status -eq 0 && mv $$@.tmp $$@
 
 $(3)/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt $(5)/routed/fdg_tile.lef
 	mkdir -p $(3)

@@ -11,7 +11,8 @@
 # registers that the RTL names.
 #
 # START and START_SPEF name the grade's routed database and extraction, SDC_DIR
-# its constraints, MARGIN its setup margin (ps), OUT the edited database.
+# its constraints, MARGIN its setup margin (ps), OUT the edited and legalized
+# database, which flow/fdg_top/load_hold_route.tcl routes.
 set flow_corners {ss tt ff}
 source flow/fdg_top/setup.tcl
 source flow/fdg_top/clock.tcl
@@ -217,4 +218,5 @@ foreach mode {shift func} {
 }
 report_setup "load hold repaired func"
 report_flavours "load hold repaired"
-write_held_views $masters $pins_before [file rootname $out]
+legalize_new $masters
+write_db $out

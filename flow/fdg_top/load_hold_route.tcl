@@ -1,5 +1,10 @@
-# load-hold ECO: the top's routed DEF, filled, with its views. OUT names the
-# grade's ECO folder and SDC_DIR its constraints.
+# load-hold ECO: every signal net of the edited top routed again, as the
+# standard grade's own ECO does, then fill and the final views. Routing only
+# the touched nets with every other net held as special wiring left corner
+# and end-of-line violations against the held wires, which the router does
+# not check there, and releasing the held nets named in them did not
+# converge (runs/16). OUT names the grade's ECO folder and SDC_DIR its
+# constraints.
 set flow_corners {ss tt ff}
 source flow/fdg_top/setup.tcl
 source flow/fdg_top/clock.tcl
@@ -7,16 +12,20 @@ source flow/lib/eco.tcl
 source flow/lib/grade.tcl
 set out $::env(OUT)
 set sdc_dir $::env(SDC_DIR)
-read_routed_def $out/7_eco_routed.def
+read_db $out/7_eco_repaired.odb
 top_settings
 set ::clock_tree_built 1
 
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
+destroy_all_wires
+route_detail "load hold route" $::env(REPORT_DIR)/7_eco_drc.rpt $out/7_eco_failed.odb
+
 # fill as in routing, each flavour's filler beside its own implant
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $fillers
-check_legal_placement
-global_connect
-check_supply
+fill_rows $fillers
 write_final_views $out/7_eco [concat $fillers TAPCELL_ASAP7_75t_L]
 
 read_constraints $sdc_dir/fdg_top.shift.sdc
