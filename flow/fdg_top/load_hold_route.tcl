@@ -19,8 +19,14 @@ set ::clock_tree_built 1
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
-global_route -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
+# The global router leaves a net with wires alone, and a database written by
+# a routing session keeps that session's guides, so wires and guides go
+# first and every net is routed globally anew.
 destroy_all_wires
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+global_route -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
 route_detail "load hold route" $::env(REPORT_DIR)/7_eco_drc.rpt $out/7_eco_failed.odb
 
 # fill as in routing, each flavour's filler beside its own implant
