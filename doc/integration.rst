@@ -10,6 +10,13 @@ release run: one ``make signoff`` in a fresh clone, in which both levels give SI
 timing models were written again afterwards, with early models added, from the same databases;
 their figures name the working build of the release 1.0 databases.
 
+The figures below are those of the signed-off release 1.1 databases. The load-hold ECO of release
+1.2 (release notes) changes only the top's logic behind the dispatcher's decode stage and routes
+the top again: its ports, pins, pin order and outline are those below (sign-off's frozen check)
+and its constraints are unchanged, but its timing and slew margins at the top are smaller
+(runs/16), and it is not signed off yet. ``make handoff``
+writes the ECO's views; release 1.1's views come from tag v1.1.
+
 Grades
 ------
 

@@ -1,6 +1,27 @@
 Release notes
 =============
 
+Release 1.2, not yet released
+-----------------------------
+
+Release 1.2 mends one behaviour of release 1.1 (design review, row L1). A load turn takes the
+origin or first segment at the head of an engine FIFO whenever its stream's state allows, and
+release 1.1 went on dispatching the records behind a counting load end. With a small load and the
+next transmit's records sent right behind it, a load turn of the current load took the next
+transmit's origin and first segment, so that stream ran during the current transmit and gave no
+word at its own first strobe. In release 1.2 those records wait at the dispatcher's decode stage
+until the load is complete and the load turn then in progress has ended (specification, Load
+end). Ports, pins, outline, the interface's timing and the documented figures do not change, and a
+host that keeps the host rules needs no change.
+
+The change is an ECO on the routed top of both grades; the tile does not change. Its state in
+runs/16: the patched RTL passes the testbench, whose new case ``loadhold`` fails on release 1.1's
+RTL; the ECO's netlists are proved equivalent to the patched RTL's synthesis; the rerouted tops
+pass routing, flat timing, skew and the project's checks that ran, but a few long nets to the west
+edge miss the 320 ps slew limit after the reroute, so neither top is signed off yet. The misses
+stand in ``signoff/pending``. Until they are closed, release 1.1's databases (tag v1.1) are the
+signed-off ones, and ``make handoff`` writes the ECO's views.
+
 Release 1.1
 -----------
 

@@ -921,13 +921,15 @@ cells driven by the registers that the RTL names: an AND5 of the sequencer's tur
 inverter and an OR4 for no load turn in progress or no load complete, an AND2 with the inverted
 counting flag, and an inverter for the inverse pushes.
 
-The new and swapped cells are legalized with every other cell locked. Only the nets that reach them
-are routed again, with every other net held as signed off, the clock nets among them, and
-``scripts/check_held_wires.py`` fails on any held net whose wiring differs from the start's. Each
+The new and swapped cells are legalized with every other cell locked, and every signal net of the
+top is then routed again along a new global route (``flow/fdg_top/load_hold_route.tcl``), as the
+standard grade's own ECO ends. Routing only the touched nets with every other net held as special
+wiring, as the fast grade's ECO does, left corner-spacing and end-of-line violations against the
+held wires near the spine, which the router does not check against special wiring (runs/16). Each
 grade's ECO has a sign-off configuration of its own (``signoff/fdg_top_load_hold.toml``,
 ``signoff/fdg_top_g1200_load_hold.toml``) with the top's limits and a frozen table that keeps the
-ports, pins, pin order, outline and clock tree, and its equivalence is proved against the synthesis
-of the patched RTL.
+ports, pins, pin order, outline and clock tree's cells and sinks, and its equivalence is proved
+against the synthesis of the patched RTL.
 
 The wider gates are slower. Row B's inverse push, an OR4x1 before, took 9.5 ps more as an OR5x1
 in the standard grade, so where a wider twin leaves its path under the lower of the grade's repair
@@ -944,15 +946,21 @@ push gates were SLVT cells already, and none needed the swap.
    * - cells added, swapped for a wider twin
      - 5, 3 (one of them SLVT)
      - 5, 3 (two SLVT as before)
-   * - nets routed again, of 24,701 and 24,708
-     - 26 (one held net released)
-     - 26 (one held net released)
-   * - setup at SS, start and routed
-     - +14.9 ps, +14.9 ps
-     - +20.0 ps, +20.0 ps
-   * - hold at FF, start and routed
-     - +9.5 ps, +9.4 ps
-     - +10.1 ps, +10.1 ps
+   * - setup at SS, start and after the reroute
+     - +14.9 ps, +7.5 ps
+     - +20.0 ps, +2.3 ps
+   * - hold at FF, start and after the reroute
+     - +9.5 ps, +1.5 ps
+     - +10.1 ps, +8.7 ps
+   * - input pins over the 320 ps slew limit after the reroute
+     - 5, at most 346 ps
+     - 10, at most 575 ps
+
+The reroute takes new global routes for every net, so the long nets to the west edge that the
+standard grade's ECO had split for slew ran differently, and both grades' tops miss the slew limit
+on a few of them. The ECO is therefore not signed off, and its misses stand in ``signoff/pending``
+(runs/16). The rest of the rerouted tops passed sign-off's checks that had run, and the delivered
+views of release 1.1 remain those of the signed-off databases.
 
 Cell flavours
 -------------

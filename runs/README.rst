@@ -194,7 +194,29 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
      - 0 router; sign-off's drc passes in 36 (tile) and 304 (top) windows
      - 132,443 (macros and fill included)
 
-The records are 01_first_synthesis.rst to 15_release_1_1.rst. The pictures
+   * - Load-hold ECO, touched nets routed with the rest held (runs/16)
+     - ``fdg_top_load_hold``, ``fdg_top_g1200_load_hold``
+     - 9
+     - edit and held routing of both grades' tops; sign-off FAIL: 16 routing violations against
+       held wires, and eight checks stopped on cells named as nets
+     - standard +14.9, fast +20.0 (flow)
+     - 0
+     - standard +9.4, fast +10.1 (flow)
+     - 0
+     - 16 in sign-off's routing check at each grade
+     - 132,443 (macros and fill included, as below)
+   * - Load-hold ECO, every signal net routed again (runs/16)
+     - ``fdg_top_load_hold``, ``fdg_top_g1200_load_hold``
+     - 9
+     - edit and full reroute of both grades' tops; SIGNOFF_ROW
+     - standard +7.5, fast +2.3 (flat +6.0, +2.3)
+     - 0
+     - standard +1.5, fast +8.7 (flat +0.9, +4.3)
+     - 0
+     - 0 router; slew over 320 ps on 5 and 10 input pins
+     - 132,443 (macros and fill included)
+
+The records are 01_first_synthesis.rst to 16_load_hold_eco.rst. The pictures
 fdg_tile_place.png, fdg_top_place.png and fdg_top_route.png are the flow's pictures (``make
 tile-picture``, ``make top-picture``, and ``build/fdg_top/7_eco.png`` from ``make top-eco``), reduced
 with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png, the routed tile
@@ -204,4 +226,6 @@ reduced in the same way. fdg_top_g1200_route.png is the fast grade's routed top
 (``build/g1200/fdg_top/7_eco.png`` from ``make g1200-top``), reduced in the same way; runs/g1200
 holds the fast grade's flat timing and check reports, and runs/flat and runs/checks the
 standard grade's, as written again by runs/15 (the same figures as runs/13 and runs/14, with the
-run times of runs/15).
+run times of runs/15). runs/load_hold holds the load-hold ECO's flat timing, skew and check reports and its
+sign-off summaries, and fdg_top_load_hold_route.png is the standard grade's top after the ECO
+(``build/load_hold/fdg_top/7_eco.png`` from ``make load-hold``), reduced in the same way.

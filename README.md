@@ -20,7 +20,22 @@ the standard grade's databases that keeps their outline, pins, placement and wir
 the nets that it touches, clock nets included. The standard grade's netlists and routed DEF are
 byte for byte those of release 1.0 (runs/13).
 
+**Load-hold ECO (release 1.2, not signed off).** Release 1.1 lets a load turn take the next
+transmit's records while the current load end still counts, so with a small load and the next
+transmit sent right behind it, a stream of the next transmit runs during the current one
+(design review, row L1). The mend holds those records at the dispatcher's decode stage and is made
+as an ECO on the routed top of both grades, with `rtl/` frozen and the change in
+`eco/load_hold.patch` (specification, Load end and Load-hold ECO). The patched RTL passes the
+testbench with its new case `loadhold`, which fails on the frozen RTL, and at both grades the
+ECO's netlist is proved equivalent to the patched RTL's synthesis and its layout passes routing,
+flat timing and skew. After the ECO's reroute a few long nets to the west edge miss the 320 ps
+slew limit, so neither ECO top is signed off; the misses stand in `signoff/pending` (runs/16,
+commit COMMIT).
+
 ## Targets and results
+
+The two tables below are those of release 1.1, without the load hold; the ECO's figures follow
+them.
 
 ### Standard grade
 
@@ -72,14 +87,31 @@ its stages. Figures that cross an SRAM are estimates.
 | Power | | tile 26.6 mW at TT (sign-off, 25.0 mW in the standard grade); top 480.4 mW at TT (sign-off, estimate; 453.6 mW in the standard grade) | runs/15 |
 | Sign-off | SIGNOFF PASS at both levels | `fdg_tile_g1200` SIGNOFF PASS, 29 checks, record 20 of 20; `fdg_top_g1200` SIGNOFF PASS, 31 checks, record 21 of 21 | runs/15 |
 
+### Load-hold ECO
+
+Figures of runs/16 (the ECO's tops of both grades, commit COMMIT). Figures that cross an SRAM are
+estimates.
+
+| Target | Specification | Standard grade | Fast grade |
+|---|---|---|---|
+| Compute clock, setup at SS | 888.8 ps, 833.3 ps | top +7.5 ps (flow); flat +6.0 ps | top +2.3 ps (flow); flat +2.3 ps |
+| Hold at SS, TT and FF | met | flat +18.5, +9.0, +0.9 ps | flat +21.2, +9.8, +4.3 ps |
+| Compute skew | 100 ps | 53.1, 41.5, 39.0 ps at SS, TT, FF | 49.9, 38.1, 35.7 ps at SS, TT, FF |
+| Slew | at most 320 ps | 5 pins over, worst 346 ps | 10 pins over, worst 575 ps |
+| Idle power ratio | at most 15% | 2.79%: 13.2 mW of 471.6 mW (estimate) | 2.76%: 13.9 mW of 502.5 mW (estimate) |
+| Static IR drop | 3% (1% tile, 2% top) | IR_STD | IR_FAST |
+| Equivalence with the patched RTL | proved | proved | proved |
+| Sign-off | SIGNOFF PASS | SO_STD | SO_FAST |
+
 ## Status
 
 Closed:
 - The specification, interface, integration notes, release notes and design review table in
   `doc/`.
 - RTL of both levels, frozen (specification, RTL freeze), `LINES` = 9 from the first synthesis.
-- The reference model, the case generator and the self-checking testbench: all nine runs pass,
-  and coverage is 100% of lines and branches in CI.
+- The reference model, the case generator and the self-checking testbench: all nine runs pass on
+  the frozen RTL and all ten, `loadhold` with them, on the ECO's patched RTL; coverage is 100% of
+  lines and branches in CI.
 - Constraints by mode, synthesis, floorplan, pins, power grid, scan, placement, clock tree,
   routing, ECO and GDS at both levels.
 - Release 1.0: both levels signed off from one `make signoff` in a fresh clone (runs/13).
@@ -119,8 +151,28 @@ Closed:
 - `make check-fifo`: the coefficient FIFO against a reference queue, in `make checks`, CI and
   `make signoff` from commit 5eb8ff0; it kills the mutant that survives at the fast grade
   (runs/15, After the run).
+- The load hold (specification, Load end): the RTL, model, case generator and testbench change in
+  `eco/load_hold.patch`, applied by `make load-hold-sources` to a copy; the bench's case
+  `loadhold` fails on the frozen RTL and on a hold that ends with the counting flag, and passes on
+  the patched RTL; coverage and mutants of the patched top pass (runs/16).
+- The load-hold ECO's edit on both grades' routed tops, found and checked by script
+  (`scripts/load_hold_nets.py`, `flow/fdg_top/load_hold_eco.tcl`), with its equivalence to the
+  patched RTL's synthesis proved at both grades, and every signal net routed again with no
+  violation (runs/16).
+- The interface and specification give the decode latency and the full row queue's behaviour
+  (Dispatcher), that an accepted strobe restarts the active bit's hold, the front end's 17
+  records, and which beats a fabric reset alone keeps, each measured in simulation of the RTL.
 
 Open:
+- The load-hold ECO is not signed off: after its reroute, long nets to the west edge miss the
+  320 ps slew limit (the standard grade's top 5 input pins, at most 346 ps; the fast grade's 10,
+  at most 575 ps), listed in `signoff/pending`. Its setup and hold margins at the top fell to a
+  few ps (runs/16). Until a slew repair stage closes it, the signed-off databases are release
+  1.1's, which have the load-turn failure of review row L1, and the hand-off views that `make
+  handoff` writes are the ECO's.
+- Routing an ECO's touched nets with every other net held as special wiring, the fast grade's
+  method, left corner-spacing and end-of-line violations against held wires near the spine, which
+  the router does not check there (runs/16).
 - The standard grade's hand-off Liberty models were written again with early models added, from
   the same databases (integration notes); the late models changed by 4 to 7 ps at SS from those
   of runs/13.
@@ -150,12 +202,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No kit file is copied int
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, both levels through placement, the floorplan check and the early sign-off of both levels |
-| `make signoff` | both grades of both levels from a clean checkout to GDS and the hand-off views, `signoff run` on each of the four configurations, then the project's own checks of each grade; independent steps run side by side (5 h 20 min at `THREADS=8` in runs/15) |
+| `make ci` | the test command: the load-hold ECO's patched sources, sign-off of lock, design, bench, coverage and mutants on its top, both levels through placement, the floorplan check and the early sign-off of both levels |
+| `make signoff` | both grades of both levels from a clean checkout to GDS, the load-hold ECO on both tops and the hand-off views, `signoff run` on the tile and the ECO's top of each grade, then the project's own checks of each grade; independent steps run side by side |
 | `make tile`, `make top` | each level through placement, with its views and picture |
 | `make tile-eco tile-views` | the tile's clock tree, routing, final stage, hold ECO, GDS and routed views |
 | `make top-eco` | the top's back end with the routed tile, its ECO stage and GDS (the routed tile views are taken once they exist) |
 | `make top-congestion-picture` | global routing's congestion map of the top's clock tree stage |
+| `make load-hold-sources`, `make load-hold` | the load-hold ECO: the patched copy of the RTL, model and bench in `build/load_hold/src`, its synthesis, and the edit and reroute of both grades' tops (`build/load_hold`) |
 | `make g1200-tile g1200-top` | the fast grade's ECO on the standard grade's routed databases, its GDS, views and held-wiring check (`build/g1200`) |
 | `make handoff` | both grades' GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/handoff` and `build/handoff/g1200` (`handoff-standard`, `handoff-g1200` for one) |
 | `make flat-timing check-skew` | flat timing across the hierarchy and the skew check (`flat-timing-g1200 check-skew-g1200` for the fast grade) |
@@ -170,7 +223,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No kit file is copied int
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, frozen |
+| `eco/` | the load-hold ECO's change to the frozen RTL, model and testbench, as a patch |
 | `tb/`, `tests/` | testbench, SRAM model, generated cases and the benches of the own checks |
 | `model/` | reference model, delivery checker and case generator |
 | `constraints/` | SDC by level and mode; `constraints/g1200/` the fast grade's, generated |
