@@ -12,7 +12,7 @@ their figures name the working build of the release 1.0 databases.
 
 The figures below are those of the signed-off release 1.1 databases. The load-hold ECO of release
 1.2 (release notes) changes only the top's logic behind the dispatcher's decode stage and routes
-the top again: its ports, pins, pin order and outline are those below (sign-off's frozen check)
+every net of the top again, the clock nets among them: its ports, pins, pin order and outline are those below (sign-off's frozen check)
 and its constraints are unchanged, but its timing and slew margins at the top are smaller
 (runs/16), and it is not signed off yet. ``make handoff``
 writes the ECO's views; release 1.1's views come from tag v1.1.

@@ -17,8 +17,10 @@ host that keeps the host rules needs no change.
 The change is an ECO on the routed top of both grades; the tile does not change. Its state in
 runs/16: the patched RTL passes the testbench, whose new case ``loadhold`` fails on release 1.1's
 RTL; the ECO's netlists are proved equivalent to the patched RTL's synthesis; the rerouted tops
-pass routing, flat timing, skew and the project's checks that ran, but a few long nets to the west
-edge miss the 320 ps slew limit after the reroute, so neither top is signed off yet. The misses
+pass every sign-off check but electrical and every check of the project's own, but a few long nets
+to the west edge miss the 320 ps slew limit after the reroute (5 input pins at the standard grade,
+at most 346.5 ps; 10 at the fast grade, at most 575.1 ps), so neither top is signed off yet. Setup
+at the top is +7.5 ps and +2.3 ps and hold +1.5 ps and +8.9 ps in sign-off. The misses
 stand in ``signoff/pending``. Until they are closed, release 1.1's databases (tag v1.1) are the
 signed-off ones, and ``make handoff`` writes the ECO's views.
 

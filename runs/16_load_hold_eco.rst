@@ -146,9 +146,59 @@ few ps.
 Sign-off and checks
 -------------------
 
-SIGNOFF_TABLE
+Each configuration was run with ``--record``, its first run, which wrote its figures to
+``runs/signoff.csv``::
 
-The own checks on the ECO's tops, run in the order of ``scripts/signoff.sh``: CHECKS_LINE
+    fdg_tile                 SIGNOFF PASS, 28 passed   setup +26.5 ps  hold +2.1 ps   25.0 mW   record 20 of 20
+    fdg_tile_g1200           SIGNOFF PASS, 29 passed   setup +20.4 ps  hold +3.8 ps   26.6 mW   record 20 of 20
+    fdg_top_load_hold        SIGNOFF FAIL, 29 passed, failed: electrical   setup +7.5 ps  hold +1.5 ps   453.6 mW
+    fdg_top_g1200_load_hold  SIGNOFF FAIL, 29 passed, failed: electrical   setup +2.3 ps  hold +8.9 ps   480.4 mW
+
+Both tops failed on slew alone::
+
+    fail slew/func/SS: 5 pins over; worst wire11014/A 0.3465 ns (at most 0.32), wire10883/A 0.3382 ns (at most 0.32)
+    fail slew/func/SS: 10 pins over; worst output9998/A 0.5751 ns (at most 0.32), output9997/A 0.5683 ns (at most 0.32)
+
+Equivalence with the patched RTL's synthesis, the RTL check, gate-level simulation, crossings,
+routing, DRC (0 violations in the 304 windows that sign-off draws), LVS, IR, mutants, levels and
+the goals passed at both grades. The frozen check passed with 5 cells added, 3 resized, 3 moved,
+none removed, and 15,906 (standard) and 14,640 (fast) nets rerouted. The slew misses stand in
+``signoff/pending``; with them listed, ``--only electrical`` gives SIGNOFF OPEN. Power figures
+rest on the typical-only SRAM model and are estimates.
+
+Every check of the project's own passed on the ECO's tops at both grades, run as
+``scripts/signoff.sh`` runs them: four-state reset, the inside watchers and the coefficient FIFO on
+the patched RTL, scan shift on both final netlists, strobe latency (8 cycles, 128 words a line),
+SLVT share (top 0.6% and 6.6%), flat timing in every mode and corner, skew, idle power, IR drop
+(top 0.89% and 0.95%), pin alignment, the floorplan and layout checks, the hand-off views and
+stand-alone SDC, and the fast grade's LEF against the standard grade's.
+
+.. list-table:: Flat timing of the ECO's tops (runs/load_hold, ps)
+   :header-rows: 1
+
+   * - Run
+     - Standard setup
+     - Standard hold
+     - Fast setup
+     - Fast hold
+   * - ``func`` SS
+     - +6.0
+     - +18.5
+     - +2.3
+     - +21.2
+   * - ``func`` TT
+     - +199.9
+     - +9.0
+     - +170.3
+     - +9.8
+   * - ``func`` FF
+     - +304.0
+     - +0.9
+     - +261.4
+     - +4.3
+
+Skew over every register and SRAM clock pin was 53.1, 41.5 and 39.0 ps at SS, TT and FF in the
+standard grade and 49.9, 38.1 and 35.7 ps in the fast grade (100 ps allowed).
 
 Not done
 --------

@@ -208,10 +208,11 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
    * - Load-hold ECO, every signal net routed again (runs/16)
      - ``fdg_top_load_hold``, ``fdg_top_g1200_load_hold``
      - 9
-     - edit and full reroute of both grades' tops; SIGNOFF_ROW
+     - edit and full reroute of both grades' tops, full sign-off: SIGNOFF FAIL at both, electrical
+       (slew) alone, listed in signoff/pending; tiles SIGNOFF PASS again
      - standard +7.5, fast +2.3 (flat +6.0, +2.3)
      - 0
-     - standard +1.5, fast +8.7 (flat +0.9, +4.3)
+     - standard +1.5, fast +8.9 (flat +0.9, +4.3)
      - 0
      - 0 router; slew over 320 ps on 5 and 10 input pins
      - 132,443 (macros and fill included)

@@ -30,7 +30,7 @@ testbench with its new case `loadhold`, which fails on the frozen RTL, and at bo
 ECO's netlist is proved equivalent to the patched RTL's synthesis and its layout passes routing,
 flat timing and skew. After the ECO's reroute a few long nets to the west edge miss the 320 ps
 slew limit, so neither ECO top is signed off; the misses stand in `signoff/pending` (runs/16,
-commit COMMIT).
+commit 0494f95).
 
 ## Targets and results
 
@@ -89,19 +89,19 @@ its stages. Figures that cross an SRAM are estimates.
 
 ### Load-hold ECO
 
-Figures of runs/16 (the ECO's tops of both grades, commit COMMIT). Figures that cross an SRAM are
+Figures of runs/16 (the ECO's tops of both grades, commit 0494f95). Figures that cross an SRAM are
 estimates.
 
 | Target | Specification | Standard grade | Fast grade |
 |---|---|---|---|
-| Compute clock, setup at SS | 888.8 ps, 833.3 ps | top +7.5 ps (flow); flat +6.0 ps | top +2.3 ps (flow); flat +2.3 ps |
-| Hold at SS, TT and FF | met | flat +18.5, +9.0, +0.9 ps | flat +21.2, +9.8, +4.3 ps |
+| Compute clock, setup at SS | 888.8 ps, 833.3 ps | top +7.5 ps (sign-off); flat +6.0 ps | top +2.3 ps (sign-off); flat +2.3 ps |
+| Hold at SS, TT and FF | met | top +1.5 ps (sign-off); flat +18.5, +9.0, +0.9 ps | top +8.9 ps (sign-off); flat +21.2, +9.8, +4.3 ps |
 | Compute skew | 100 ps | 53.1, 41.5, 39.0 ps at SS, TT, FF | 49.9, 38.1, 35.7 ps at SS, TT, FF |
 | Slew | at most 320 ps | 5 pins over, worst 346 ps | 10 pins over, worst 575 ps |
 | Idle power ratio | at most 15% | 2.79%: 13.2 mW of 471.6 mW (estimate) | 2.76%: 13.9 mW of 502.5 mW (estimate) |
-| Static IR drop | 3% (1% tile, 2% top) | IR_STD | IR_FAST |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.67%, top 0.89%, 1.56% together | tile 0.71%, top 0.95%, 1.66% together |
 | Equivalence with the patched RTL | proved | proved | proved |
-| Sign-off | SIGNOFF PASS | SO_STD | SO_FAST |
+| Sign-off | SIGNOFF PASS | `fdg_top_load_hold` SIGNOFF FAIL, 29 passed, failed: electrical (slew), listed in `signoff/pending`; 453.6 mW (estimate) | `fdg_top_g1200_load_hold` SIGNOFF FAIL, 29 passed, failed: electrical (slew), listed; 480.4 mW (estimate) |
 
 ## Status
 
