@@ -3,7 +3,8 @@
 # writes the ECO's bench case in the copy, and the copy is synthesized for
 # the equivalence proof. The edit (flow/fdg_top/load_hold_eco.tcl) runs on
 # each grade's routed top, and every signal net is then routed again, filled
-# and extracted (flow/fdg_top/load_hold_route.tcl).
+# and extracted (flow/fdg_top/load_hold_route.tcl); slow wires are then split
+# and routed (flow/fdg_top/load_hold_slew.tcl).
 
 LOAD_HOLD := build/load_hold
 LOAD_HOLD_SRC := $(LOAD_HOLD)/src
@@ -34,6 +35,11 @@ $(LOAD_HOLD)/push_nets.txt: $(TOP)/1_synth.v scripts/load_hold_nets.py $(LIBERTY
 	mkdir -p $(LOAD_HOLD)
 	$(PYTHON_EXE) scripts/load_hold_nets.py $< $(LIBERTY_DIR) $@
 
+# Input pins over this slew (ps) on the reroute's extraction are split, 30 ps
+# inside the cells' 320 ps limit, since the split nets' new routes and the
+# detailed route of every net move each slew a little.
+LOAD_HOLD_SLEW_LIMIT := 290
+
 # One grade's rules. Arguments: target suffix, the grade's routed top, the
 # ECO's folder, the constraints' folder, the tile's folder, the setup margin
 # (ps) of the grade's own repairs.
@@ -53,12 +59,22 @@ $(3)/7_eco_repaired.odb: $(2)/7_eco.odb $(2)/7_eco.spef $(LOAD_HOLD)/push_nets.t
 	  || { tail -30 $(3)/logs/7_eco_edit.log; exit 1; }; \
 	echo "load hold edit: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_edit.time
 
-$(3)/7_eco.odb: $(3)/7_eco_repaired.odb \
+$(3)/7_eco_rerouted.odb: $(3)/7_eco_repaired.odb \
   $$(call content,load_hold$(1)_route,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_route.tcl $$(LOAD_HOLD$(1)_SDC))
 	start=$$$$(date +%s); \
 	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) REPORT_DIR=$(3)/reports $$(OPENROAD) -log $(3)/logs/7_eco_route.log \
 	  flow/fdg_top/load_hold_route.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_route.log; exit 1; }; \
-	echo "load hold route and final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_route.time
+	echo "load hold route: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_route.time
+
+$(3)/7_eco_rerouted.spef: $(3)/7_eco_rerouted.odb ;
+
+# slew repair on the rerouted top, then its final views
+$(3)/7_eco.odb: $(3)/7_eco_rerouted.odb $(3)/7_eco_rerouted.spef \
+  $$(call content,load_hold$(1)_slew,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_slew.tcl $$(LOAD_HOLD$(1)_SDC))
+	start=$$$$(date +%s); \
+	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) LIMIT=$(LOAD_HOLD_SLEW_LIMIT) MARGIN=$(6) REPORT_DIR=$(3)/reports $$(OPENROAD) \
+	  -log $(3)/logs/7_eco_slew.log flow/fdg_top/load_hold_slew.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_slew.log; exit 1; }; \
+	echo "load hold slew repair, route and final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_slew.time
 
 $(3)/7_eco.def $(3)/7_eco.v $(3)/7_eco.spef: $(3)/7_eco.odb ;
 

@@ -28,8 +28,9 @@ report = "build/signoff/fdg_tile_g1200/report.json"
 
 # The load-hold ECO on the fast grade's routed top, as on the standard
 # grade's: five cells of new logic, and the push gates swapped for their
-# wider twins, which are legalized with every other cell locked. Ports,
-# pins, outline and the clock tree stay.
+# wider twins, which are legalized with every other cell locked; after the
+# reroute of every signal net, a buffer on each wire over the slew repair's
+# bar. Ports, pins, outline and the clock tree stay.
 [frozen]
 start = "build/g1200/fdg_top/7_eco.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
@@ -39,9 +40,12 @@ reason = "functional ECO of the load hold on the signed-off fast grade"
 figure = "period_ns"
 max = 0.8333
 
+# five cells of the load-hold logic, and one buffer for each wire that the
+# slew repair after the reroute splits (20 at this grade in runs/17), with
+# room for a few more
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 30
 
 [[goal]]
 figure = "cells_removed"

@@ -29,16 +29,20 @@ lib = { slow = "$tile_views/fdg_tile_ss.lib", typical = "$tile_views/fdg_tile_tt
 
 # The load-hold ECO gates the dispatcher's row-queue pushes on the routed top:
 # five cells of new logic, and the push gates swapped for their wider twins,
-# which are legalized with every other cell locked. Ports, pins, outline and
-# the clock tree stay.
+# which are legalized with every other cell locked; after the reroute of every
+# signal net, a buffer on each wire over the slew repair's bar. Ports, pins,
+# outline and the clock tree stay.
 [frozen]
 start = "build/fdg_top/7_eco.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "functional ECO of the load hold on the signed-off standard grade"
 
+# five cells of the load-hold logic, and one buffer for each wire that the
+# slew repair after the reroute splits (15 at this grade in runs/17), with
+# room for a few more
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 30
 
 [[goal]]
 figure = "cells_removed"

@@ -1,5 +1,6 @@
 # load-hold ECO: every signal net of the edited top routed again, as the
-# standard grade's own ECO does, then fill and the final views. Routing only
+# standard grade's own ECO does, then fill and the routed views, which the
+# slew repair (flow/fdg_top/load_hold_slew.tcl) takes. Routing only
 # the touched nets with every other net held as special wiring left corner
 # and end-of-line violations against the held wires, which the router does
 # not check there, and releasing the held nets named in them did not
@@ -32,7 +33,7 @@ route_detail "load hold route" $::env(REPORT_DIR)/7_eco_drc.rpt $out/7_eco_faile
 # fill as in routing, each flavour's filler beside its own implant
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 fill_rows $fillers
-write_final_views $out/7_eco [concat $fillers TAPCELL_ASAP7_75t_L]
+write_final_views $out/7_eco_rerouted [concat $fillers TAPCELL_ASAP7_75t_L]
 
 read_constraints $sdc_dir/fdg_top.shift.sdc
 report_hold "load hold routed shift"
@@ -40,6 +41,6 @@ read_constraints $sdc_dir/fdg_top.func.sdc
 report_setup "load hold routed func"
 report_hold "load hold routed func"
 report_check_types -max_slew -max_capacitance -violators
-report_stage load_hold_7_eco
+report_stage load_hold_7_eco_rerouted
 unset_timing_derate
-report_hierarchy_skew load_hold_7_eco_clock [tile_insertion $::env(TILE_LIB_SS)]
+report_hierarchy_skew load_hold_7_eco_rerouted_clock [tile_insertion $::env(TILE_LIB_SS)]
