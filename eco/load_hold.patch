@@ -2,10 +2,10 @@ The load-hold ECO's change to the frozen RTL, reference model, case generator an
 applied by make load-hold-sources to a copy in build/load_hold/src (written with git diff).
 
 diff --git a/model/fdg_model.py b/model/fdg_model.py
-index 65ffaab..60d095e 100644
+index 3a72df7..44c2f76 100644
 --- a/model/fdg_model.py
 +++ b/model/fdg_model.py
-@@ -165,6 +165,7 @@ class Chip:
+@@ -168,6 +168,7 @@ class Chip:
          self.last_decode_stalled = False
          self.complete = False
          self.counting = False
@@ -13,7 +13,7 @@ index 65ffaab..60d095e 100644
          self.counts = [0] * ENGINES
          self.turn_kind = None
          self.turns = deque()
-@@ -222,6 +223,7 @@ class Chip:
+@@ -225,6 +226,7 @@ class Chip:
                  self.counts[e] -= 1
          if self.counting and not any(self.counts):
              self.counting = False
@@ -21,7 +21,7 @@ index 65ffaab..60d095e 100644
              self.complete = True
              self.note(t, "load complete")
  
-@@ -349,7 +351,7 @@ class Chip:
+@@ -352,7 +354,7 @@ class Chip:
              if record.kind in (SEGMENT, ORIGIN):
                  queue = self.row_queue[record.row]
                  room = len(queue) < ROW_QUEUE_DEPTH
@@ -30,7 +30,7 @@ index 65ffaab..60d095e 100644
                      queue.append((t, record))
                      self.finish_decode(t)
              elif record.opcode == OP_LOAD_END:
-@@ -360,6 +362,7 @@ class Chip:
+@@ -363,6 +365,7 @@ class Chip:
                          self.counting = True
                      else:
                          self.complete = True
@@ -38,7 +38,7 @@ index 65ffaab..60d095e 100644
                      self.note(t, "load end taken")
                      self.finish_decode(t)
  
-@@ -386,12 +389,20 @@ class Chip:
+@@ -389,12 +392,20 @@ class Chip:
                      # a push into a row queue at the same edge needs room now
                      if record.kind in (SEGMENT, ORIGIN):
                          queue = self.row_queue[record.row]

@@ -21,7 +21,10 @@ ENGINES = 64
 FIFO_DEPTH = 4
 ROW_QUEUE_DEPTH = 4
 BUFFER_ENTRIES = 2048
-FRONT_END_ENTRIES = 17      # packet input register and 16 crossing FIFO entries
+# records held between the packet port and the record buffer: 16 in the packet
+# input register and the CDC FIFO together, and one in the core side's head
+# register (Focal-delay generator interface, Packet port)
+FRONT_END_ENTRIES = 17
 STROBE_GAP = 18
 MASK32 = (1 << 32) - 1
 MASK24 = (1 << 24) - 1
