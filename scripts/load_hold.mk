@@ -84,11 +84,21 @@ $(3)/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt $(5)/routed/fdg_tile.lef
 	  --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $$(PLATFORM_DIR)/lef/fakeram_256x64.lef $$(abspath $(5)/routed/fdg_tile.lef)
 
-$(3)/7_eco.gds: $(3)/7_eco.def $(3)/klayout.lyt $(5)/7_eco.gds
+# The GDS is streamed from a copy of the DEF without the routes' end stubs
+# that KLayout's DEF reader joins to the segment before them, losing that
+# segment's end (scripts/stream_def.py); the copy stays in the DEF's folder,
+# from which the technology finds its LEFs. A path that the reader still
+# joins stops the rule.
+$(3)/7_eco_stream.def: $(3)/7_eco.def scripts/stream_def.py
+	$$(PYTHON_EXE) scripts/stream_def.py $$< $$@ > $(3)/logs/7_eco_stream_def.log || { cat $(3)/logs/7_eco_stream_def.log; exit 1; }
+
+$(3)/7_eco.gds: $(3)/7_eco_stream.def $(3)/klayout.lyt $(5)/7_eco.gds
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=fdg_top -rd in_def=$$(abspath $$<) \
 	  -rd in_files="$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $$(abspath $(5)/7_eco.gds)" \
-	  -rd seal_file= -rd out_file=$$(abspath $$@) -rd tech_file=$$(abspath $(3)/klayout.lyt) -rd layer_map= \
+	  -rd seal_file= -rd out_file=$$(abspath $(3)/7_eco_new.gds) -rd tech_file=$$(abspath $(3)/klayout.lyt) -rd layer_map= \
 	  -r $$(FLOW_HOME)/util/def2stream.py > $(3)/logs/7_eco_gds.log 2>&1 || { tail -30 $(3)/logs/7_eco_gds.log; exit 1; }
+	! grep "Joining path" $(3)/logs/7_eco_gds.log
+	mv $(3)/7_eco_new.gds $$@
 
 $(3)/7_eco.png: $(3)/7_eco.odb flow/fdg_top/layout_picture.tcl
 	DATABASE=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -log $(3)/logs/7_eco_picture.log \
