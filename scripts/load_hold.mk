@@ -4,7 +4,10 @@
 # the equivalence proof. The edit (flow/fdg_top/load_hold_eco.tcl) runs on
 # each grade's routed top, and every signal net is then routed again, filled
 # and extracted (flow/fdg_top/load_hold_route.tcl); slow wires are then split
-# and routed (flow/fdg_top/load_hold_slew.tcl).
+# (flow/fdg_top/load_hold_slew.tcl), the top routed
+# (flow/fdg_top/load_hold_slew_route.tcl), and its setup paths under the
+# margin swapped to SLVT twins, filled and extracted
+# (flow/fdg_top/load_hold_slew_final.tcl).
 
 LOAD_HOLD := build/load_hold
 LOAD_HOLD_SRC := $(LOAD_HOLD)/src
@@ -68,13 +71,30 @@ $(3)/7_eco_rerouted.odb: $(3)/7_eco_repaired.odb \
 
 $(3)/7_eco_rerouted.spef: $(3)/7_eco_rerouted.odb ;
 
-# slew repair on the rerouted top, then its final views
-$(3)/7_eco.odb: $(3)/7_eco_rerouted.odb $(3)/7_eco_rerouted.spef \
+# slew repair on the rerouted top, its routing, then the setup swaps, fill and
+# final views, each in a session of its own
+$(3)/7_eco_slew_repaired.odb: $(3)/7_eco_rerouted.odb $(3)/7_eco_rerouted.spef \
   $$(call content,load_hold$(1)_slew,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_slew.tcl $$(LOAD_HOLD$(1)_SDC))
 	start=$$$$(date +%s); \
-	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) LIMIT=$(LOAD_HOLD_SLEW_LIMIT) MARGIN=$(6) REPORT_DIR=$(3)/reports $$(OPENROAD) \
+	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) LIMIT=$(LOAD_HOLD_SLEW_LIMIT) REPORT_DIR=$(3)/reports $$(OPENROAD) \
 	  -log $(3)/logs/7_eco_slew.log flow/fdg_top/load_hold_slew.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_slew.log; exit 1; }; \
-	echo "load hold slew repair, route and final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_slew.time
+	echo "load hold slew repair: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_slew.time
+
+$(3)/7_eco_slew_routed.odb: $(3)/7_eco_slew_repaired.odb \
+  $$(call content,load_hold$(1)_slew_route,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_slew_route.tcl)
+	start=$$$$(date +%s); \
+	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) REPORT_DIR=$(3)/reports $$(OPENROAD) \
+	  -log $(3)/logs/7_eco_slew_route.log flow/fdg_top/load_hold_slew_route.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_slew_route.log; exit 1; }; \
+	echo "load hold slew route: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_slew_route.time
+
+$(3)/7_eco_slew_routed.spef: $(3)/7_eco_slew_routed.odb ;
+
+$(3)/7_eco.odb: $(3)/7_eco_slew_routed.odb $(3)/7_eco_slew_routed.spef \
+  $$(call content,load_hold$(1)_slew_final,$$(GRADE_LIB) $$(TOP_FLOW) flow/fdg_top/clock.tcl flow/fdg_top/load_hold_slew_final.tcl $$(LOAD_HOLD$(1)_SDC))
+	start=$$$$(date +%s); \
+	$$(LOAD_HOLD$(1)_ENV) OUT=$(3) SDC_DIR=$(4) MARGIN=$(6) REPORT_DIR=$(3)/reports $$(OPENROAD) \
+	  -log $(3)/logs/7_eco_slew_final.log flow/fdg_top/load_hold_slew_final.tcl > /dev/null || { tail -30 $(3)/logs/7_eco_slew_final.log; exit 1; }; \
+	echo "load hold swaps, fill and final: $$$$(($$$$(date +%s) - start)) s" | tee $(3)/reports/7_eco_slew_final.time
 
 $(3)/7_eco.def $(3)/7_eco.v $(3)/7_eco.spef: $(3)/7_eco.odb ;
 
@@ -84,15 +104,11 @@ $(3)/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt $(5)/routed/fdg_tile.lef
 	  --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $$(PLATFORM_DIR)/lef/fakeram_256x64.lef $$(abspath $(5)/routed/fdg_tile.lef)
 
-# The GDS is streamed from a copy of the DEF without the routes' end stubs
-# that KLayout's DEF reader joins to the segment before them, losing that
-# segment's end (scripts/stream_def.py); the copy stays in the DEF's folder,
-# from which the technology finds its LEFs. A path that the reader still
-# joins stops the rule.
-$(3)/7_eco_stream.def: $(3)/7_eco.def scripts/stream_def.py
-	$$(PYTHON_EXE) scripts/stream_def.py $$< $$@ > $(3)/logs/7_eco_stream_def.log || { cat $(3)/logs/7_eco_stream_def.log; exit 1; }
-
-$(3)/7_eco.gds: $(3)/7_eco_stream.def $(3)/klayout.lyt $(5)/7_eco.gds
+# KLayout's DEF reader joins a route's end stub shorter than half the wire's
+# width to the segment before it and loses that segment's end, which a DEF
+# written from wires that the extraction had ordered anew held (runs/17); a
+# path that the reader joins stops the rule.
+$(3)/7_eco.gds: $(3)/7_eco.def $(3)/klayout.lyt $(5)/7_eco.gds
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=fdg_top -rd in_def=$$(abspath $$<) \
 	  -rd in_files="$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $$(abspath $(5)/7_eco.gds)" \
 	  -rd seal_file= -rd out_file=$$(abspath $(3)/7_eco_new.gds) -rd tech_file=$$(abspath $(3)/klayout.lyt) -rd layer_map= \
