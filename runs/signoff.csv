@@ -79,35 +79,35 @@ fdg_top_g1200_load_hold,bench_strobe_latency_cycles,8
 fdg_top_g1200_load_hold,bench_strobe_latency_spread_cycles,0
 fdg_top_g1200_load_hold,bench_workload_end_ns,5600
 fdg_top_g1200_load_hold,bench_workload_start_ns,2958
-fdg_top_g1200_load_hold,cell_area_um2,2819.41
+fdg_top_g1200_load_hold,cell_area_um2,2821.45
 fdg_top_g1200_load_hold,core_area_um2,146397
 fdg_top_g1200_load_hold,die_area_um2,146859
 fdg_top_g1200_load_hold,excepted_endpoints,776
 fdg_top_g1200_load_hold,exceptions,20
-fdg_top_g1200_load_hold,hold_slack_ns,0.008861
+fdg_top_g1200_load_hold,hold_slack_ns,0.008708
 fdg_top_g1200_load_hold,max_delays_ns,12.0833
 fdg_top_g1200_load_hold,period_ns,0.8333
-fdg_top_g1200_load_hold,power_mw,480.42
-fdg_top_g1200_load_hold,setup_slack_ns,0.002276
+fdg_top_g1200_load_hold,power_mw,480.418
+fdg_top_g1200_load_hold,setup_slack_ns,0.017069
 fdg_top_g1200_load_hold,synth_cells,14660
 fdg_top_g1200_load_hold,timed_endpoints,20676
-fdg_top_g1200_load_hold,wire_length_um,381424
+fdg_top_g1200_load_hold,wire_length_um,381248
 fdg_top_load_hold,bench_cycles,6658
 fdg_top_load_hold,bench_line_words_per_strobe,128
 fdg_top_load_hold,bench_strobe_latency_cycles,8
 fdg_top_load_hold,bench_strobe_latency_spread_cycles,0
 fdg_top_load_hold,bench_workload_end_ns,5784
 fdg_top_load_hold,bench_workload_start_ns,2971
-fdg_top_load_hold,cell_area_um2,2818.9
+fdg_top_load_hold,cell_area_um2,2820.43
 fdg_top_load_hold,core_area_um2,146397
 fdg_top_load_hold,die_area_um2,146859
 fdg_top_load_hold,excepted_endpoints,776
 fdg_top_load_hold,exceptions,20
-fdg_top_load_hold,hold_slack_ns,0.001535
+fdg_top_load_hold,hold_slack_ns,0.00224
 fdg_top_load_hold,max_delays_ns,12.1388
 fdg_top_load_hold,period_ns,0.8888
-fdg_top_load_hold,power_mw,453.561
-fdg_top_load_hold,setup_slack_ns,0.00753
+fdg_top_load_hold,power_mw,453.562
+fdg_top_load_hold,setup_slack_ns,0.023447
 fdg_top_load_hold,synth_cells,14660
 fdg_top_load_hold,timed_endpoints,20676
-fdg_top_load_hold,wire_length_um,379882
+fdg_top_load_hold,wire_length_um,379905
