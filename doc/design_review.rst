@@ -208,5 +208,5 @@ failing case found in release 1.1 and mended by the load-hold ECO (release 1.2).
      - Segment and origin records wait at the decode stage while a load end counts, and after the
        load is complete until the load turn then in progress has ended, so load turns take only
        the records ahead of the load end (specification, Load end). Made as an ECO on the routed
-       top of both grades.
-     - ``test=loadhold`` (the case above and twenty random pairs); runs/16
+       top of both grades, signed off at both (release 1.2).
+     - ``test=loadhold`` (the case above and twenty random pairs); runs/16, runs/17

@@ -10,12 +10,39 @@ release run: one ``make signoff`` in a fresh clone, in which both levels give SI
 timing models were written again afterwards, with early models added, from the same databases;
 their figures name the working build of the release 1.0 databases.
 
-The figures below are those of the signed-off release 1.1 databases. The load-hold ECO of release
-1.2 (release notes) changes only the top's logic behind the dispatcher's decode stage and routes
-every net of the top again, the clock nets among them: its ports, pins, pin order and outline are those below (sign-off's frozen check)
-and its constraints are unchanged, but its timing and slew margins at the top are smaller
-(runs/16), and it is not signed off yet. ``make handoff``
-writes the ECO's views; release 1.1's views come from tag v1.1.
+The figures below are those of the release 1.0 and 1.1 databases. Release 1.2 (release notes) is
+the load-hold ECO on each grade's routed top, and its tops are the delivered ones. Their ports,
+pins, pin order and outline are those below (sign-off's frozen check), the constraints are
+unchanged, and ``make check-handoff`` and ``make check-handoff-g1200`` pass on release 1.2's views
+(runs/17). The ECO routes every net of each top again, the clock nets among them, so release 1.2's
+clock insertion is that of the table below, and the chip balances to it (Clocks and resets); the
+port arcs and budgets in the later sections are release 1.1's, with which release 1.2's views were
+not compared figure by figure.
+
+.. list-table:: Release 1.2, clock insertion in the Liberty views (ps; runs/17, ``make handoff``)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Standard SS
+     - Standard FF
+     - Fast SS
+     - Fast FF
+   * - ``core_clk`` ``min_clock_tree_path``, rise and fall
+     - 486.8, 500.4
+     - 303.1, 314.4
+     - 494.4, 508.4
+     - 309.0, 321.1
+   * - ``core_clk`` ``max_clock_tree_path``, rise and fall
+     - 555.7, 583.2
+     - 350.8, 367.7
+     - 560.4, 583.1
+     - 353.9, 371.1
+   * - ``fabric_clk`` ``min_clock_tree_path`` and ``max_clock_tree_path``, rise
+     - 110.5, 137.1
+     - 66.5, 85.0
+     - 112.6, 135.6
+     - 67.0, 83.9
 
 Grades
 ------
@@ -23,9 +50,10 @@ Grades
 The macro comes in two grades with the same outline, pins, floorplan, power grid and clock wiring
 (specification, Grades). The standard grade runs ``core_clk`` at 888.8 ps and the fast grade at
 833.3 ps; every other figure of the interface is the same, and the chip sees no difference at the
-ports but the period. The fast grade's routed top keeps the standard grade's clock nets wire for
-wire, and its clock reports read the same arrivals within 0.2 ps (runs/14), so the clock insertion
-below holds for both grades. The fast grade's views are written in the same way from its own
+ports but the period. In release 1.1 the fast grade's routed top keeps the standard grade's clock
+nets wire for wire, and its clock reports read the same arrivals within 0.2 ps (runs/14), so the
+clock insertion below holds for both grades; in release 1.2 each grade's top is routed again on its
+own, and each grade's clock insertion is that of the table above. The fast grade's views are written in the same way from its own
 databases and constraints (``build/handoff/g1200``), and its LEF equals the standard grade's in
 outline and pins. The fast grade draws more power: 480.4 mW at TT on the workload in sign-off
 against 453.6 mW, 26.6 mW of it in each tile against 25.0 mW (runs/14, estimates).
@@ -212,7 +240,9 @@ the macro pin's arrival plus the macro's mean insertion: the mean of the Liberty
 532.4 ps at SS and 335.2 ps at FF, lies within 13 ps of the top registers' mean arrival. Balanced
 so, the models meet every port budget of the interface document at SS and FF (``make
 check-handoff`` in runs/13, and again with the early models in the working build of the release
-1.0 databases; see Constraints).
+1.0 databases; see Constraints). With release 1.2's views the mean of the rise figures is
+521.2 ps at SS and 327.0 ps at FF in the standard grade and 527.4 ps and
+331.4 ps in the fast grade, and the chip balances to those.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low and synchronised inside. Either may
 be asserted alone. Both clocks must run while a reset is asserted, and each reset must last at least

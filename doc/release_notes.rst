@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.2, not yet released
------------------------------
+Release 1.2
+-----------
 
 Release 1.2 mends one behaviour of release 1.1 (design review, row L1). A load turn takes the
 origin or first segment at the head of an engine FIFO whenever its stream's state allows, and
@@ -14,15 +14,44 @@ until the load is complete and the load turn then in progress has ended (specifi
 end). Ports, pins, outline, the interface's timing and the documented figures do not change, and a
 host that keeps the host rules needs no change.
 
-The change is an ECO on the routed top of both grades; the tile does not change. Its state in
-runs/16: the patched RTL passes the testbench, whose new case ``loadhold`` fails on release 1.1's
-RTL; the ECO's netlists are proved equivalent to the patched RTL's synthesis; the rerouted tops
-pass every sign-off check but electrical and every check of the project's own, but a few long nets
-to the west edge miss the 320 ps slew limit after the reroute (5 input pins at the standard grade,
-at most 346.5 ps; 10 at the fast grade, at most 575.1 ps), so neither top is signed off yet. Setup
-at the top is +7.5 ps and +2.3 ps and hold +1.5 ps and +8.9 ps in sign-off. The misses
-stand in ``signoff/pending``. Until they are closed, release 1.1's databases (tag v1.1) are the
-signed-off ones, and ``make handoff`` writes the ECO's views.
+The change is an ECO on the routed top of both grades; the tile does not change. The patched RTL
+passes the testbench, whose new case ``loadhold`` fails on release 1.1's RTL, and the ECO's
+netlists are proved equivalent to the patched RTL's synthesis. Each top is routed again, its slow
+wires are split and its paths under the grade's setup margin take SLVT twins (specification,
+Load-hold ECO). One ``make signoff THREADS=8`` in a fresh clone of commit 08588ed gave SIGNOFF PASS
+for ``fdg_tile``, ``fdg_tile_g1200``, ``fdg_top_load_hold`` and ``fdg_top_g1200_load_hold``, the
+record check passing for each, and every check of the project's own passed at both grades
+(runs/17). Both tiles and the standard top had been built in the clone first by the same make
+targets, and ``make signoff`` found them current.
+
+.. list-table:: Release 1.2's tops, figures of runs/17 (sign-off; power figures are estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - setup at SS
+     - +23.4 ps
+     - +17.1 ps
+   * - hold, worst of both modes and all corners
+     - +2.2 ps
+     - +8.7 ps
+   * - slew, at most 320 ps
+     - met
+     - met
+   * - power at TT on the workload
+     - 453.6 mW
+     - 480.4 mW
+   * - cells added, removed (frozen check)
+     - 20, 0
+     - 25, 0
+
+``make handoff`` writes release 1.2's views: the ECO's top of each grade in ``build/handoff`` and
+``build/handoff/g1200``, with the tiles of release 1.1. ``make check-handoff`` and
+``make check-handoff-g1200`` pass on them (runs/17). The two grades' tops no longer share their
+clock wiring, since the ECO routes every net of each top again; the clock figures of each grade's
+views are in the integration notes (Clocks and resets).
 
 Release 1.1
 -----------
@@ -239,7 +268,9 @@ From a checkout, with the tools that the README names installed::
 
 builds both levels from RTL to GDS, the ECO stages and the hand-off views, runs ``signoff`` on
 each level and then every check of the project's own, and ends with the count of passed and
-failed steps. It took 4 hours 36 minutes at eight threads in runs/13. Results go under
+failed steps. It took 4 hours 36 minutes at eight threads in runs/13 and 5 hours 20 minutes in
+runs/15; in runs/17, with both tiles and the standard top already built, the rest took 2 hours
+7 minutes. Results go under
 ``build/``; each stage's database is kept, and a stage is built again when the content of its
 inputs changes.
 ``make ci`` is the shorter test command that CI runs.

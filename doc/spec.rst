@@ -923,10 +923,21 @@ counting flag, and an inverter for the inverse pushes.
 
 The new and swapped cells are legalized with every other cell locked, and every signal net of the
 top is then routed again along a new global route (``flow/fdg_top/load_hold_route.tcl``), as the
-standard grade's own ECO ends. Routing only the touched nets with every other net held as special
-wiring, as the fast grade's ECO does, left corner-spacing and end-of-line violations against the
-held wires near the spine, which the router does not check against special wiring (runs/16). Each
-grade's ECO has a sign-off configuration of its own (``signoff/fdg_top_load_hold.toml``,
+standard grade's own ECO ends, since routing only the touched nets against every other net held as
+special wiring left spacing violations that the router does not check against special wiring
+(runs/16). The reroute takes new routes for the clock nets too, so the two grades' ECO tops do not
+share their clock wiring, though the clock tree's cells and sinks are those of release 1.1.
+
+A repair stage then takes the rerouted top (``flow/fdg_top/load_hold_slew.tcl``). Each input pin
+over 290 ps of slew on the reroute's extraction, 30 ps inside the cells' 320 ps limit, gets a
+buffer about halfway along the route from its driver, as the standard grade's own ECO splits slow
+wires; only the split nets are routed globally again, and every signal net is detailed-routed
+along its guides. On the routed extraction, the data-path cells of each path under the grade's
+setup margin (15 ps in the standard grade, 20 ps in the fast grade) swap to their SLVT twins, whose
+footprint and pins are the same, so that no wire changes; hold must stay met in both modes at
+every corner, since no hold repair follows. Fill and the final views come last.
+
+Each grade's ECO has a sign-off configuration of its own (``signoff/fdg_top_load_hold.toml``,
 ``signoff/fdg_top_g1200_load_hold.toml``) with the top's limits and a frozen table that keeps the
 ports, pins, pin order, outline and clock tree's cells and sinks, and its equivalence is proved
 against the synthesis of the patched RTL.
@@ -936,33 +947,30 @@ in the standard grade, so where a wider twin leaves its path under the lower of 
 margin and the start's worst slack, it takes its SLVT twin. In the fast grade two of the three
 push gates were SLVT cells already, and none needed the swap.
 
-.. list-table:: Load-hold ECO (figures of runs/16, the flow's reports)
+.. list-table:: Load-hold ECO (figures of runs/17, the flow's reports)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Standard grade
      - Fast grade
-   * - cells added, swapped for a wider twin
-     - 5, 3 (one of them SLVT)
-     - 5, 3 (two SLVT as before)
-   * - setup at SS, start and after the reroute
-     - +14.9 ps, +7.5 ps
-     - +20.0 ps, +2.3 ps
-   * - hold at FF, start and after the reroute
-     - +9.5 ps, +1.5 ps
-     - +10.1 ps, +8.7 ps
-   * - input pins over the 320 ps slew limit after the reroute
-     - 5, at most 346 ps
-     - 10, at most 575 ps
+   * - cells added: logic, slew buffers
+     - 5, 15
+     - 5, 20
+   * - cells swapped: wider twins, SLVT twins after routing
+     - 3 (one of them SLVT), 17
+     - 3 (two SLVT as before), 23
+   * - setup at SS: start, after the reroute, final
+     - +14.9 ps, +7.5 ps, +23.4 ps
+     - +20.0 ps, +2.3 ps, +17.1 ps
+   * - hold at FF: start, after the reroute, final
+     - +9.5 ps, +1.5 ps, +2.2 ps
+     - +10.1 ps, +8.7 ps, +8.7 ps
+   * - input pins over 320 ps of slew: after the reroute, final
+     - 5 (at most 346 ps), 0
+     - 10 (at most 575 ps), 0
 
-The reroute takes new global routes for every net, the clock nets among them, so the two grades'
-ECO tops no longer share their clock wiring, though the clock tree's cells and sinks are those of
-release 1.1 (skew at SS 53.1 and 49.9 ps). The long nets to the west edge that the
-standard grade's ECO had split for slew ran differently, and both grades' tops miss the slew limit
-on a few of them. The ECO is therefore not signed off, and its misses stand in ``signoff/pending``.
-Every other sign-off check passed at both grades (runs/16). Until the misses are closed, the
-signed-off databases are those of release 1.1, and ``make handoff`` writes the ECO's views.
+Both grades' ECO tops give SIGNOFF PASS (runs/17).
 
 Cell flavours
 -------------

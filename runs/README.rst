@@ -216,8 +216,30 @@ parasitics after routing. Overflow is global routing's, DRC the router's and the
      - 0
      - 0 router; slew over 320 ps on 5 and 10 input pins
      - 132,443 (macros and fill included)
+   * - Load-hold ECO, slew repair in one session with SLVT swaps on its own extraction (runs/17)
+     - ``fdg_top_load_hold``, ``fdg_top_g1200_load_hold``
+     - 9
+     - repair, routing and swaps of both grades' tops in the working build; sign-off FAIL: routing
+       (15,123 ``Min_Area/M2`` markers at the standard grade, patches lost to the extraction's
+       reorder of the wires) and LVS (3 nm end stubs that KLayout's DEF reader joined)
+     - standard +19.2, fast +17.5 (flow)
+     - 0
+     - standard +1.7, fast +8.4 (flow)
+     - 0
+     - 0 router; sign-off's routing check failed at both grades
+     - 132,443 (macros and fill included)
+   * - ``make signoff`` of both grades with the load-hold ECO in a fresh clone, the release run of 1.2 (runs/17)
+     - ``fdg_tile``, ``fdg_tile_g1200``, ``fdg_top_load_hold``, ``fdg_top_g1200_load_hold``
+     - 9
+     - both grades, full sign-off: SIGNOFF PASS for all four, record check passing; 45 steps passing
+     - standard top +23.4, fast top +17.1 (flat +22.0, +15.7); tiles as runs/15
+     - 0
+     - standard top +2.2, fast top +8.7 (flat +1.6, +4.3); tiles as runs/15
+     - 0
+     - 0 router; sign-off's drc passes in 36 (tile) and 304 (top) windows
+     - 132,443 (macros and fill included)
 
-The records are 01_first_synthesis.rst to 16_load_hold_eco.rst. The pictures
+The records are 01_first_synthesis.rst to 17_load_hold_signoff.rst. The pictures
 fdg_tile_place.png, fdg_top_place.png and fdg_top_route.png are the flow's pictures (``make
 tile-picture``, ``make top-picture``, and ``build/fdg_top/7_eco.png`` from ``make top-eco``), reduced
 with ImageMagick (``convert -resize 1600x -colors 64``), and fdg_tile_route.png, the routed tile
@@ -228,5 +250,6 @@ reduced in the same way. fdg_top_g1200_route.png is the fast grade's routed top
 holds the fast grade's flat timing and check reports, and runs/flat and runs/checks the
 standard grade's, as written again by runs/15 (the same figures as runs/13 and runs/14, with the
 run times of runs/15). runs/load_hold holds the load-hold ECO's flat timing, skew and check reports and its
-sign-off summaries, and fdg_top_load_hold_route.png is the standard grade's top after the ECO
+sign-off summaries of runs/16, and runs/release_1_2 those of runs/17, the release run of 1.2;
+fdg_top_load_hold_route.png is the standard grade's top after the ECO of runs/17
 (``build/load_hold/fdg_top/7_eco.png`` from ``make load-hold``), reduced in the same way.

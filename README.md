@@ -20,22 +20,25 @@ the standard grade's databases that keeps their outline, pins, placement and wir
 the nets that it touches, clock nets included. The standard grade's netlists and routed DEF are
 byte for byte those of release 1.0 (runs/13).
 
-**Load-hold ECO (release 1.2, not signed off).** Release 1.1 lets a load turn take the next
-transmit's records while the current load end still counts, so with a small load and the next
-transmit sent right behind it, a stream of the next transmit runs during the current one
-(design review, row L1). The mend holds those records at the dispatcher's decode stage and is made
-as an ECO on the routed top of both grades, with `rtl/` frozen and the change in
-`eco/load_hold.patch` (specification, Load end and Load-hold ECO). The patched RTL passes the
-testbench with its new case `loadhold`, which fails on the frozen RTL, and at both grades the
-ECO's netlist is proved equivalent to the patched RTL's synthesis and its layout passes routing,
-flat timing and skew. After the ECO's reroute a few long nets to the west edge miss the 320 ps
-slew limit, so neither ECO top is signed off; the misses stand in `signoff/pending` (runs/16,
-commit 0494f95).
+**Release 1.2** (the load hold). Release 1.1 lets a load turn take the next transmit's records
+while the current load end still counts, so with a small load and the next transmit sent right
+behind it, a stream of the next transmit runs during the current one (design review, row L1). The
+mend holds those records at the dispatcher's decode stage and is made as an ECO on the routed top of
+both grades, with `rtl/` frozen and the change in `eco/load_hold.patch` (specification, Load end
+and Load-hold ECO). The patched RTL passes the testbench with its new case `loadhold`, which fails
+on the frozen RTL. One `make signoff THREADS=8` in a fresh clone of commit 08588ed gave SIGNOFF PASS
+for `fdg_tile` (28 checks), `fdg_tile_g1200` (29), `fdg_top_load_hold` (31) and
+`fdg_top_g1200_load_hold` (31), the record check passing for each, with every check of the
+project's own passing at both grades (runs/17). The clone's build folder started empty; both tiles and the standard top
+were built first in it by the same make targets at the same thread counts, at commit b581517, whose
+inputs to them are those of 08588ed, and `make signoff` found them current and built the rest, the
+fast top and both ECOs included. The delivered tops are the ECO's
+(`build/load_hold`); release 1.1's tops are the ECO's start.
 
 ## Targets and results
 
-The two tables below are those of release 1.1, without the load hold; the ECO's figures follow
-them.
+The two tables below are those of release 1.1, whose tops are the load-hold ECO's start, and hold
+for release 1.2 where its table, which follows them, gives no other figure.
 
 ### Standard grade
 
@@ -87,21 +90,25 @@ its stages. Figures that cross an SRAM are estimates.
 | Power | | tile 26.6 mW at TT (sign-off, 25.0 mW in the standard grade); top 480.4 mW at TT (sign-off, estimate; 453.6 mW in the standard grade) | runs/15 |
 | Sign-off | SIGNOFF PASS at both levels | `fdg_tile_g1200` SIGNOFF PASS, 29 checks, record 20 of 20; `fdg_top_g1200` SIGNOFF PASS, 31 checks, record 21 of 21 | runs/15 |
 
-### Load-hold ECO
+### Release 1.2: the load-hold ECO's tops
 
-Figures of runs/16 (the ECO's tops of both grades, commit 0494f95). Figures that cross an SRAM are
-estimates.
+Figures of runs/17 (`make signoff THREADS=8`, commit 08588ed); the tiles are those of release 1.1.
+Figures that cross an SRAM are estimates.
 
 | Target | Specification | Standard grade | Fast grade |
 |---|---|---|---|
-| Compute clock, setup at SS | 888.8 ps, 833.3 ps | top +7.5 ps (sign-off); flat +6.0 ps | top +2.3 ps (sign-off); flat +2.3 ps |
-| Hold at SS, TT and FF | met | top +1.5 ps (sign-off); flat +18.5, +9.0, +0.9 ps | top +8.9 ps (sign-off); flat +21.2, +9.8, +4.3 ps |
-| Compute skew | 100 ps | 53.1, 41.5, 39.0 ps at SS, TT, FF | 49.9, 38.1, 35.7 ps at SS, TT, FF |
-| Slew | at most 320 ps | 5 pins over, worst 346 ps | 10 pins over, worst 575 ps |
+| Compute clock, setup at SS | 888.8 ps, 833.3 ps | top +23.4 ps (sign-off); flat +22.0 ps | top +17.1 ps (sign-off); flat +15.7 ps |
+| Hold at SS, TT and FF | met | top +2.2 ps (sign-off); flat +19.2, +9.8, +1.6 ps (SS, TT, FF) | top +8.7 ps (sign-off); flat +21.2, +9.8, +4.3 ps (SS, TT, FF) |
+| Slew | at most 320 ps at every pin | met (sign-off's electrical check) | met |
+| Strobe to slot-0 word, words per line | at most 9 cycles, 128 | 8 cycles, spread 0; 128 (`make check-latency`) | 8 cycles, spread 0; 128 |
+| Compute skew | 100 ps | 53.0, 41.1, 38.7 ps at SS, TT, FF | 49.4, 38.0, 35.6 ps at SS, TT, FF |
+| SLVT share | at most 28% | top 0.7% (133 of 20,187) | top 6.7% (1,352 of 20,199) |
 | Idle power ratio | at most 15% | 2.79%: 13.2 mW of 471.6 mW (estimate) | 2.76%: 13.9 mW of 502.5 mW (estimate) |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.67%, top 0.89%, 1.56% together | tile 0.71%, top 0.95%, 1.66% together |
+| Outline and pins | those of release 1.1 | kept (sign-off's frozen check); LEF equal to the fast grade's | kept |
 | Equivalence with the patched RTL | proved | proved | proved |
-| Sign-off | SIGNOFF PASS | `fdg_top_load_hold` SIGNOFF FAIL, 29 passed, failed: electrical (slew), listed in `signoff/pending`; 453.6 mW (estimate) | `fdg_top_g1200_load_hold` SIGNOFF FAIL, 29 passed, failed: electrical (slew), listed; 480.4 mW (estimate) |
+| Power | | 453.6 mW at TT (sign-off, estimate) | 480.4 mW at TT (sign-off, estimate) |
+| Sign-off | SIGNOFF PASS | `fdg_top_load_hold` SIGNOFF PASS, 31 checks, record 21 of 21 | `fdg_top_g1200_load_hold` SIGNOFF PASS, 31 checks, record 21 of 21 |
 
 ## Status
 
@@ -159,17 +166,28 @@ Closed:
   (`scripts/load_hold_nets.py`, `flow/fdg_top/load_hold_eco.tcl`), with its equivalence to the
   patched RTL's synthesis proved at both grades, and every signal net routed again with no
   violation (runs/16).
+- Release 1.2: the ECO's slew repair after the reroute (`flow/fdg_top/load_hold_slew.tcl`): the
+  wires over 290 ps split (15 at the standard grade, 20 at the fast grade), every net
+  detailed-routed along its guides, and the paths under the grade's setup margin swapped to SLVT
+  twins (17 and 23 cells); both ECO tops signed off from one `make signoff THREADS=8` in a fresh
+  clone of commit 08588ed (runs/17). Nothing stands in `signoff/pending`.
 - The interface and specification give the decode latency and the full row queue's behaviour
   (Dispatcher), that an accepted strobe restarts the active bit's hold, the front end's 17
   records, and which beats a fabric reset alone keeps, each measured in simulation of the RTL.
 
 Open:
-- The load-hold ECO is not signed off: after its reroute, long nets to the west edge miss the
-  320 ps slew limit (the standard grade's top 5 input pins, at most 346 ps; the fast grade's 10,
-  at most 575 ps), listed in `signoff/pending`. Its setup and hold margins at the top fell to a
-  few ps (runs/16). Until a slew repair stage closes it, the signed-off databases are release
-  1.1's, which have the load-turn failure of review row L1, and the hand-off views that `make
-  handoff` writes are the ECO's.
+- In runs/17 both tiles and the standard top were built in the clone by the same make targets
+  before `make signoff` ran, at commit b581517, whose inputs to them are those of 08588ed; `make
+  signoff` found them current, so it did not build those three in that one call.
+- The load-hold tops' setup margins rest on SLVT swaps made after their last detailed route
+  (17 and 23 cells), since a detailed route of every net along unchanged guides moved paths by up
+  to 16 ps (runs/17); hold in the standard grade's top is +2.2 ps in sign-off, which the
+  swaps do not raise.
+- An extraction in a session orders each net's wire anew and leaves the router's minimum-area
+  patches out of a database written after it (runs/17), so the load-hold stages write each routed
+  database before they extract it. The comment in `flow/fdg_top/eco.tcl` (the standard grade's
+  own ECO) gives a second detailed route in one session as the cause of the same loss; it is left
+  as it stands, since a change to that file builds the signed-off top again.
 - Routing an ECO's touched nets with every other net held as special wiring, the fast grade's
   method, left corner-spacing and end-of-line violations against held wires near the spine, which
   the router does not check there (runs/16).
@@ -203,12 +221,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No kit file is copied int
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the load-hold ECO's patched sources, sign-off of lock, design, bench, coverage and mutants on its top, both levels through placement, the floorplan check and the early sign-off of both levels |
-| `make signoff` | both grades of both levels from a clean checkout to GDS, the load-hold ECO on both tops and the hand-off views, `signoff run` on the tile and the ECO's top of each grade, then the project's own checks of each grade; independent steps run side by side |
+| `make signoff` | both grades of both levels from a clean checkout to GDS, the load-hold ECO on both tops and the hand-off views, `signoff run` on the tile and the ECO's top of each grade with that grade's own checks beside it; the grades' ECOs and sign-offs run side by side |
 | `make tile`, `make top` | each level through placement, with its views and picture |
 | `make tile-eco tile-views` | the tile's clock tree, routing, final stage, hold ECO, GDS and routed views |
 | `make top-eco` | the top's back end with the routed tile, its ECO stage and GDS (the routed tile views are taken once they exist) |
 | `make top-congestion-picture` | global routing's congestion map of the top's clock tree stage |
-| `make load-hold-sources`, `make load-hold` | the load-hold ECO: the patched copy of the RTL, model and bench in `build/load_hold/src`, its synthesis, and the edit and reroute of both grades' tops (`build/load_hold`) |
+| `make load-hold-sources`, `make load-hold` | the load-hold ECO: the patched copy of the RTL, model and bench in `build/load_hold/src`, its synthesis, and the edit, reroute, slew repair and GDS of both grades' tops (`build/load_hold`) |
 | `make g1200-tile g1200-top` | the fast grade's ECO on the standard grade's routed databases, its GDS, views and held-wiring check (`build/g1200`) |
 | `make handoff` | both grades' GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/handoff` and `build/handoff/g1200` (`handoff-standard`, `handoff-g1200` for one) |
 | `make flat-timing check-skew` | flat timing across the hierarchy and the skew check (`flat-timing-g1200 check-skew-g1200` for the fast grade) |
